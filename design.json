@@ -1,0 +1,43 @@
+{
+  "top": "pamplonita",
+  "files": [
+    "rtl/pamplonita_pkg.sv",
+    "rtl/synchronizer.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_state.sv",
+    "rtl/sram_accum.sv",
+    "rtl/force_ingress.sv",
+    "rtl/accumulate.sv",
+    "rtl/kick_lane.sv",
+    "rtl/position_egress.sv",
+    "rtl/slot_map.sv",
+    "rtl/migrate_out.sv",
+    "rtl/migrate_in.sv",
+    "rtl/sequencer.sv",
+    "rtl/regs.sv",
+    "rtl/ring_node.sv",
+    "rtl/pamplonita.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "pamplonita_tb",
+    "files": ["tb/pamplonita_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pamplonita_model.py",
+  "macros": ["fakeram7_256x256", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/pamplonita_func.sdc", "flow/constraints/pamplonita_shift.sdc"]},
+  "goal": {"figure": "bench_force_stall_cycles", "claimed": 0},
+  "lineage": {"kind": "own", "documents": []}
+}

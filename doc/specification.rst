@@ -1,0 +1,237 @@
+Pamplonita-INT specification
+============================
+
+Pamplonita-INT holds the atoms of one home cell of the node's spatial decomposition. It adds up the bonded (fast) and long-range (slow) forces as they stream in, integrates velocities and positions with a multiple-time-step (RESPA) schedule, streams the new positions back to the force pipelines and exchanges atoms that cross the cell boundary with the network. The chip carries 24 copies. Each is one flat ASAP7 macro, ``pamplonita``, with a 941 ps core clock, about 50,000 standard cells and ten SRAM macros.
+
+What the neighbours see at the ports and registers is set out in the interface document (Pamplonita-INT interface). This document describes how the block is built and derives its main sizes and margins.
+
+Data flow
+---------
+
+Force packets enter on the west edge, one per cycle per class, and are added into per-slot accumulators held in two-port register files. When a class's step is complete, a kick lane walks every slot of its bank, reads the atom's state word and both accumulator words, applies the kick and the drift, writes the state back and clears the accumulators. New positions leave on the west edge toward the force pipelines. At an outer-step boundary the atoms that left the home cell go out on the east link and arrivals come in on the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Storage
+   * - ``force_ingress`` (2)
+     - AXI4-Stream input register and ready control, one per class
+     - 2 x 66 b
+   * - ``accumulate`` (2)
+     - read-modify-write of a slot's three 21-bit sums, one packet per cycle
+     - four 128x64 register files per class
+   * - ``kick_lane`` (``KICK_LANES``)
+     - one pass over a bank: kick, drift, wrap, leave test, write back
+     - one 256x256 single-port SRAM per bank
+   * - ``position_egress``
+     - pairs records two to a beat, output FIFO, AXI4-Stream master
+     - FIFO of 256-bit beats
+   * - ``migrate_out``, ``migrate_in``
+     - credit links, end markers, slot allocation
+     - four-flit receive buffer
+   * - ``slot_map``
+     - free and leave bitmaps, atom count
+     - 2 x 512 b
+   * - ``sequencer``
+     - runs, passes, markers, migration release, clear sweep
+     - counters
+   * - ``regs``
+     - configuration and status in the core domain
+     - factor table, cell bounds, control
+   * - ``ring_node``
+     - register ring node in the ring domain
+     - frame and handshake registers
+
+Slots
+~~~~~
+
+The cell has 512 slots. Bit 0 of a slot number selects the bank (even or odd), bits 8:1 the slot within the bank. Each bank's 256 slots map onto one 256x256 state SRAM and, per class, two 128-word register files, with bit 8 of the slot selecting the half (lo or hi) and bits 7:1 the word. The accumulator word packs the x, y and z sums in bits 20:0, 41:21 and 62:42, and bit 63 is zero.
+
+Accumulate loop
+---------------
+
+Each class has its own pipeline with three stages.
+
+* R: the packet's word address goes to the read port of all four register files and the read enable to the selected one. The packet is checked against the free and leave bitmaps here and dropped as a stray if its slot is not a live atom.
+* A: the register file presents the word from its output register. The pipeline selects the bank and half (four ways), then chooses between that word, bypass 1 (the sum register) and bypass 2 (a one-cycle copy of the sum that is being written), adds the sign-extended forces and loads the sum register.
+* W: the sum register drives the write port.
+
+A packet that follows another to the same slot by one cycle takes the sum register. One that follows by two cycles reads the register file on the same edge on which the earlier write lands, so it reads the old word and takes bypass 2 instead. One that follows by three reads the written word. Bypass 1 wins over bypass 2 when both match. So the three-way select is complete and the loop is one cycle, with no multicycle path. Bypass valid bits are cleared when the class's marker is accepted, so a sum from one step can never feed the next.
+
+The loop is the block's tightest path. With 941 ps, a setup uncertainty of 28 ps, a register-file clock-to-output of 218 ps derated by 10% (240 ps) and about 30 ps of setup at the sum register, about 640 ps remain for the select, the 21-bit add and the wire back, or about 600 ps after the 5% derate. The four register files of a class are therefore placed around their own pipeline (see Floorplan).
+
+Passes
+------
+
+The pass schedule, the kick and drift arithmetic and the leave test are given in the interface document (Passes). A run is P, then for each outer step one B and k - 1 KD passes, then K. Every inner step is one pass, so a step at two lanes takes 512 cycles plus the pipeline fill, and the boundary step adds migration.
+
+We keep velocities at half steps (leapfrog form). The closing fast half-kick of one inner step and the opening one of the next use the same forces, so they merge into the full fast kick of each pass. At an outer boundary the closing slow half-kick of one outer step and the opening one of the next merge the same way into the full slow kick of B. The first B of a run applies only the opening halves and K only the closing ones. Running B first in each outer step puts the slow kick at inner times 0, k, 2k and so on, where the RESPA method has it. The interface document's worked example (k = 4) shows the positions that follow.
+
+Kick lane
+~~~~~~~~~
+
+A lane walks the slots of its bank in ascending order. The state SRAM has one port, so each slot takes a read turn and a write turn, and the lane keeps several slots in flight to cover the SRAM latency and its own pipeline. For each slot it reads the accumulator words of the classes that the pass kicks and clears them through the register files' write ports in the same slot turn. A free slot gets its accumulators cleared but its state is not touched and no record is sent.
+
+Per axis the lane forms the product of the atom's factor with the pre-scaled sum of the two classes' forces, so the kick rounds exactly once. The scale by 2^(e + 1) has only the few amounts that the passes use (0 to 4), so it is built as a sporadic shifter in the manner of the sporadic logarithmic shifter paper (Section III), as a small set of hard-wired shifts behind a multiplexer, not as a full barrel shifter.
+
+With ``KICK_LANES`` = 2 the lanes take one bank each, in parallel. With 1 the lane takes the even bank and then the odd bank, and an inner step takes 1,024 cycles.
+
+Positions
+~~~~~~~~~
+
+The lanes hand their records to ``position_egress``, which pairs them into beats. When its FIFO is nearly full it stalls the lanes, which then issue no new slot. The threshold leaves room for every record still in flight. Because a stalled pass keeps the accumulators, the force pipelines must not make ``pos_tready`` wait for ``fast_tready`` or ``slow_tready`` (interface document, Position stream).
+
+Migration
+---------
+
+Migration is released after each B. ``migrate_out`` scans the leave bitmap in groups, reads each leaving atom through the bank's state SRAM port, sends it when it holds a credit and sets its free bit. ``migrate_in`` holds arrivals in its buffer until ``migrate_out`` has read the last leaving atom, then places them, so every slot that a leaving atom held is free before any arrival is placed and the placement does not depend on timing. It keeps a running count of free slots per bank to choose the bank, and finds the lowest free slot by a search over groups of the bank's bitmap. Both units use a bank's SRAM port only when no pass is running.
+
+The link protocol, slot allocation and the pipeline that reads and writes the bitmaps were model-checked in Murphi before their RTL was written (``make model``). What the models found is folded into the interface document, and each counterexample is a testbench run.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - ``u_state_even``, ``u_state_odd``
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - 2
+     - state word per slot, single port
+   * - ``u_acc_{fast,slow}/acc_{even,odd}_{lo,hi}``
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 8
+     - accumulators, one read and one write port
+
+Both are reached only through the wrappers ``sram_state`` and ``sram_accum``. The kit ships no usable simulation model for the register file, so the project has its own with the LEF's pins (``tb/models/fakeregfile_128x64.sv``). Its read of a word that is written on the same edge returns the old word, which the accumulate loop relies on. Both macros have only a typical timing view, so their arcs are derated by 10% in the constraints. Their signal pins lie on one vertical edge on M4, and M1 to M4 are blocked over them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 0.941 ns (func), 5.0 ns (shift)
+     - everything but the ring node
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 4.0 ns (func), 5.0 ns (shift)
+     - ``ring_node``
+
+The two clocks are asynchronous. A register access crosses from ``ring_node`` to ``regs`` by a four-phase request and acknowledge, each through a two-flop synchroniser, with the address and data held stable while the request is high. Each domain also sends its synchronised in-reset level to the other. The constraints bound every crossing with a maximum delay instead of cutting it.
+
+Both resets are synchronised in their own domain and used synchronously, since the scan flops have no asynchronous reset. Every clock gate's enable is the unit's busy term OR its domain's in-reset level, so a synchronous reset reaches every gated flop. The minimum lengths in the interface document follow from the synchronisers. A core reset must last until the ring node has seen it, which takes up to three ``ring_clk`` cycles (12 ns, 13 ``clk`` cycles) after the core synchroniser's two cycles, and we ask for 64 ``clk`` cycles (60 ns) to leave a wide margin. A ring reset of 16 ``ring_clk`` cycles is seen by the core within three ``clk`` cycles.
+
+The modes are ``func`` and ``shift``. Scan uses muxed-D scan flops, swapped in and stitched by location after placement: eight chains on ``clk`` and one on ``ring_clk``, none ending on a synchroniser's first stage. Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay
+     - Left inside (941 ps less 28 ps uncertainty)
+   * - force and position streams
+     - 376 ps
+     - 537 ps
+   * - migration links
+     - 518 ps
+     - 395 ps
+   * - register ring (4.0 ns)
+     - 2.0 ns
+     - 1.97 ns
+
+Every port on these interfaces meets a register next to its pin, so the inside budget covers the pin wire and one buffer. Port delays are measured from the mean clock arrival at the registers, so port registers are balanced to the tree's mean.
+
+Floorplan
+---------
+
+The plan's first estimate puts the standard cells at about 6,150 um2 (scan flops at 0.36 um2, logic at about 0.08) and the macros at 7,834 um2. At the starting utilisation of 56% the core is about 25,000 um2, which at 1.3:1 is about 180 x 139 um. The first synthesis replaces these figures (see runs/).
+
+From west to east the core holds these bands.
+
+1. Stream band, about 60 um wide. The fast accumulator register files sit in a row along the north edge and the slow ones along the south edge, each row as two facing pairs with the class pipeline between them and just inside the row. The south row is mirrored top to bottom so that the read-data pins face the pipeline in both rows. The force ingress registers sit at the west edge next to their class and the position FIFO in the middle of the edge.
+2. ``u_state_even``, MY, pins facing east.
+3. Kick channel, about 40 um, holding both lanes, the migration read and write multiplexers, ``regs`` near the north edge and the sequencer.
+4. ``u_state_odd``, R0, pins facing west into the same channel.
+5. Migration band, about 13 um, with the link registers and the receive buffer at the east edge.
+
+Both state SRAMs are centred vertically, leaving bands of about 27 um above and below for logic and wires. Over a macro only M6 runs east to west (M5 and M7 are vertical, M8 and M9 carry power), which gives about 850 usable tracks over 84 um after the straps and the router's derating. The migration buses (about 516 wires) cross ``u_state_odd`` on M6, about 60% of it, and the position wires (about 260) cross ``u_state_even``. The accumulator data starts in the north and south rows and takes the bands above and below ``u_state_even``. Macros get a halo for the hold buffers that their pins need (about five buffers per switching input).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - fast and slow force streams, position stream
+     - 393
+   * - east
+     - migration links
+     - 516
+   * - north
+     - clocks, resets, register ring
+     - 38
+   * - south
+     - scan
+     - 19
+
+Signals route on M1 to M7. The power grid uses the M1 and M2 rails, M5 and M6 straps over the logic and the macros, M7, and M8 and M9 straps that are the block's supply pins. The clock enters at the north centre. The SRAM clock pins hang on the register tree rather than a separate macro tree.
+
+Power
+-----
+
+For the static IR-drop check each 256x256 SRAM is counted at 6 mW and each 128x64 register file at 3 mW, 36 mW for the ten macros, on top of the standard cells' power from the workload. The drop must stay within 3% per rail.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cells synthesized (plan estimate)
+   * - force ingress and accumulate, both classes
+     - 900
+     - 7,500
+   * - kick lanes (2)
+     - 2,400
+     - 20,000
+   * - position egress
+     - 1,300
+     - 4,000
+   * - migration and slot bitmaps
+     - 2,700
+     - 10,000
+   * - sequencer, regs, ring node
+     - 1,000
+     - 5,500
+   * - total synthesized
+     - 8,300
+     - 47,000
+
+Hold buffers at the 1,172 switching SRAM inputs (about five each) and for scan and the ports add about 9,000 cells as placed. ``KICK_LANES`` is the sizing parameter. Cells are counted at the first synthesis and after the first placement with hold repair, and the parameter is set to come nearest 50,000 cells as placed. The kick channel holds either lane count.
+
+Verification
+------------
+
+The reference model (``model/pamplonita_model.py``) is written from the interface document and is bit-exact at the level of transactions: accumulator sums, states after each pass, positions of each step, migration and the final state read back by ``UNLOAD``. The self-checking testbench drives both force streams from a model of the force pipelines, whose forces are a fixed function of the positions it receives, so any wrong position corrupts every later result. Its runs and what each covers are listed in the design review table (Pamplonita-INT design review).
