@@ -1,0 +1,104 @@
+Pamplonita-INT design review
+============================
+
+The plan was reviewed before design work by engineers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second review of the plan and requirements added cases R1 to R4. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - k = 8: a slow kick written as a right shift by log2 k is 64 times too small, and a model written from the same text agrees with the RTL
+     - serious
+     - the table holds the inner-step factor; a full slow kick scales by 2^log2 k, a half slow kick by 2^(log2 k - 1), a half fast kick by 1/2, all before the one rounding
+     - model test ``test_slow_kick_scales_with_k``; bench run ``workload`` (k = 1 and 4 cases)
+   * - DR2
+     - the force pipeline stops taking positions while its force output is blocked, the position FIFO fills, the lanes stall and the pass never ends
+     - serious
+     - lanes stall on FIFO almost full; interface rule that ``pos_tready`` never waits for ``fast_tready`` or ``slow_tready``
+     - bench run ``backpressure``
+   * - DR3
+     - a separate drift pass after migration doubles the step time at k = 1
+     - serious
+     - no such pass; B drifts and tests every atom, and arrivals come drifted and are sent by ``migrate_in``
+     - bench run ``workload`` prints inner and boundary step cycle counts
+   * - DR4
+     - a full cell and one arrival: the allocator overwrites slot 0 or waits forever
+     - serious
+     - the arrival stays in the buffer with its credit withheld, sticky overflow status, no write
+     - Murphi message model; bench run ``migration``
+   * - DR5
+     - a gated pipeline held closed through a synchronous reset keeps a stale valid write stage and writes a random word when the gate opens
+     - serious
+     - every gate's enable is busy OR the in-reset level
+     - bench run ``reset_random``; four-state reset simulation
+   * - DR6
+     - no pass applied the stop's closing half-kick without a drift, and none sent the start positions unchanged; forces from one run leaked into the next
+     - serious
+     - pass P and pass K; ``tready`` low between runs; clear sweep at every run start
+     - bench run ``workload`` (back-to-back runs with k changed)
+   * - DR7
+     - a one-sided reset in mid-migration: the neighbour still holds credits and sends into logic in reset
+     - serious
+     - sender credits reset to zero; receivers grant only after their reset and sweep; the network interface shares the core reset
+     - bench run ``reset_traffic``; Murphi message model with a reset event
+   * - DR8
+     - a pass starting two cycles after its marker reads a stale sum, and stale bypass bits feed an old sum to the first packet after the pass
+     - minor
+     - every pass waits for the marker and the W-stage drain; bypass valid bits cleared at the marker
+     - bench run ``corners``
+   * - DR9
+     - a departed atom whose slot is only marked free is kicked and sent again
+     - minor
+     - lanes skip free slots and still clear their accumulators; stray packets are counted
+     - bench run ``corners``
+   * - DR10
+     - a second ring access within about seven ring cycles of the first has no defined answer
+     - minor
+     - not-ready answer while the handshake is busy
+     - bench run ``ring``
+   * - DR11
+     - arrivals before pass B would be drifted twice; several markers would end migration early
+     - minor
+     - arrivals wait for the release; one marker per boundary
+     - bench run ``migration``
+   * - DR12
+     - east-west buses over the state SRAMs were budgeted on M5 to M7, but only M6 runs east-west there
+     - minor
+     - M6 budgeted at about 60% over each state SRAM; accumulator data routed above and below ``u_state_even``
+     - global-route congestion map of the first placement (runs/)
+   * - DR13
+     - the size table left out hold buffers at the SRAM inputs and for scan
+     - minor
+     - synthesized and as-placed counts; the lane rule uses the as-placed count
+     - runs/: cell counts at first synthesis and first placement
+   * - DR14
+     - R0 and MY alone left the south row's read pins 25 to 30 um from the pipeline
+     - minor
+     - MX and R180 allowed; the south row is mirrored
+     - floorplan check in CI
+   * - R1
+     - k = 4: slow kicks came k - 1 inner steps late when B closed the outer step, so x = 2 instead of 8 after one outer step
+     - serious
+     - B opens each outer step; slow forces come from the positions sent just before each B or K
+     - model test of the worked example; bench run ``workload``
+   * - R2
+     - atoms could not be loaded into or read out of a stopped cell without using up the first half-kicks
+     - serious
+     - ``LOAD`` and ``UNLOAD`` commands in the stopped state
+     - every bench run loads and unloads through the links
+   * - R3
+     - the interface granted credits while this block was still in reset, so they were lost and migration hung
+     - serious
+     - every receiver waits at least 16 cycles after its own reset before granting
+     - bench run ``reset_traffic`` (interface released first); Murphi message model
+   * - R4
+     - a stray packet accepted after B reached the accumulator of a later arrival in that slot
+     - serious
+     - packets to free or leaving slots are discarded and counted
+     - Murphi pipeline model; bench run ``migration``
