@@ -284,13 +284,17 @@ Migration
 
 Both links carry one 256-bit flit per cycle at most, each an atom (a state word) or an end marker. Each sender holds a credit count that starts at zero after its reset and sends only while the count is above zero. A cycle with a credit signal high returns one credit.
 
-Our receive buffer holds four flits. After our reset and its clear sweep, the block grants four credits, one per cycle, and then one for every flit that it takes from the buffer. The network interface must likewise wait at least 16 cycles after its own reset ends before granting its first credit, because the two ends synchronise the shared ``rst_n`` separately and can leave reset up to two cycles apart. A credit pulse that reached our block while it was still in reset would be lost.
+Our receive buffer holds four flits. After our reset and its clear sweep, the block grants four credits, one per cycle, and then one for every flit that it takes from the buffer. The network interface must likewise wait at least 16 cycles after its own reset ends before granting its first credit, because the two ends synchronise the shared ``rst_n`` separately and can leave reset up to two cycles apart. A credit pulse that reached our block while it was still in reset would be lost. The protocol model shows that three cycles of delay are the least that work at that skew, so 16 leaves a margin of 13. As the ends also enter reset up to two cycles apart, an end in reset ignores flits and credits that still come in, and credits granted before a reset are void at both ends.
+
+The network interface must take our flits from its buffer, and return their credits, whatever the state of its own sending. Otherwise ``UNLOAD`` can wait for credits while our buffer is full of arrivals that the interface cannot send.
+
+Within the block, ``migrate_out`` holds one word at a time. The free bit of a leaving atom's slot sets, and its leave bit clears, in the cycle after its word is read. ``migrate_in`` chooses a slot in one cycle and writes the word and clears the free bit in the next.
 
 After every pass B the sequencer releases migration.
 
 1. The block sends every atom marked to leave, in ascending slot order, and frees each slot once its word has been read. It then sends one end marker.
 2. Arrivals received before the release wait in the buffer. Once every leaving atom has been read, the block places the buffered and later arrivals in their order of arrival. Each goes to the lowest free slot of the bank with more free slots, the even bank on a tie. Its position record is sent on the position stream. It is not kicked or drifted, since its sender already did both.
-3. The network interface sends exactly one end marker for the boundary, after its last arrival. Migration ends when our end marker has been sent and the interface's has been taken from the buffer. The step's ``pos_tlast`` beat follows, and the run goes on.
+3. The network interface sends exactly one end marker for the boundary, after its last arrival. It may send its marker and the next boundary's arrivals before our marker, but never more than one marker ahead. Migration ends when our end marker has been sent and the interface's has been taken from the buffer. The step's ``pos_tlast`` beat follows, and the run goes on.
 
 If an arrival finds no free slot in the cell, it stays in the buffer and its credit is withheld. ``STATUS.overflow`` is set and the run waits. No atom is ever overwritten. Only a core reset leaves this state.
 
@@ -302,7 +306,7 @@ While the block is idle, ``COMMAND`` also starts two transfers without a run.
 * ``LOAD`` places arrivals as in step 2, without sending their positions, until the interface's end marker has been taken.
 * ``UNLOAD`` sends every atom's state word unchanged, in ascending slot order, frees each slot, and then sends an end marker.
 
-A run loads nothing. A host loads the cell, runs, and unloads to read the final state. Velocities in the cell are whole-step values between runs.
+Arrivals still buffered when the block stops are placed by the next ``LOAD`` or by the next run's first release. A run loads nothing. A host loads the cell, runs, and unloads to read the final state. Velocities in the cell are whole-step values between runs.
 
 Register ring
 -------------
@@ -388,7 +392,7 @@ While the block is busy or clearing, writes to 0x01 to 0x03 and 0x08 to 0x1F are
 Resets
 ------
 
-``rst_n`` resets the core domain. The cell is then empty, every accumulator word is cleared by a 128-cycle sweep that follows the reset, the credit counts are zero and the registers hold zero. Atoms in the cell or on either link are lost, so the network interface, which shares ``rst_n``, must reset at the same time. A reset of one end alone is outside this specification. No force, position or migration port accepts or grants anything while the core is in reset or in the sweep, and a ring access to the node is answered not ready.
+``rst_n`` resets the core domain. The cell is then empty, every accumulator word is cleared by a 128-cycle sweep that follows the reset, the credit counts are zero and the registers hold zero. Atoms in the cell or on either link are lost, so the network interface, which shares ``rst_n``, must reset at the same time. A reset of one end alone is outside this specification. The reset is synchronised by two flops, so the block sees it two or three ``clk`` cycles after ``rst_n`` falls and leaves it two or three cycles after ``rst_n`` rises. From then on, and through the sweep, no force, position or migration port accepts or grants anything, and a ring access to the node is answered not ready. A beat accepted in the cycles before the reset is seen is lost with the rest of the cell.
 
 ``ring_rst_n`` resets the ring node, which loses its number and any access in flight. A write answered done before the reset may be lost. The core domain and its registers are not changed.
 
