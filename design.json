@@ -8,6 +8,9 @@
     "rtl/sram_accum.sv",
     "rtl/force_ingress.sv",
     "rtl/accumulate.sv",
+    "rtl/carry_save_adder.sv",
+    "rtl/sporadic_shifter.sv",
+    "rtl/kick_axis.sv",
     "rtl/kick_lane.sv",
     "rtl/position_egress.sv",
     "rtl/slot_map.sv",
@@ -20,24 +23,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "pamplonita_tb",
-    "files": ["tb/pamplonita_tb.sv"],
+    "files": [
+      "tb/pamplonita_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pamplonita_model.py",
-  "macros": ["fakeram7_256x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/pamplonita_func.sdc", "flow/constraints/pamplonita_shift.sdc"]},
-  "goal": {"figure": "bench_force_stall_cycles", "claimed": 0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/pamplonita_func.sdc",
+      "flow/constraints/pamplonita_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_force_stall_cycles",
+    "claimed": 0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

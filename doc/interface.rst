@@ -277,7 +277,7 @@ Example: k = 4, one atom with ``s`` = 4096, no fast force and a slow sum of 1 on
 Leave test
 ~~~~~~~~~~
 
-After the drift in pass B, an atom leaves the home cell when on any axis, with ``h`` the top 16 bits of the new position, ``((h - LO) mod 2^16) >= ((HI - LO) mod 2^16)``, where ``LO`` and ``HI`` are that axis's ``CELL_LO`` and ``CELL_HI`` registers. An axis with ``LO`` equal to ``HI`` spans the whole box, so no atom leaves across it. A leaving atom's state is written back kicked and drifted, and its position is not sent.
+After the drift in pass B, an atom leaves the home cell when on any axis, with ``h`` the top 16 bits of the new position, ``LO`` differs from ``HI`` and ``((h - LO) mod 2^16) >= ((HI - LO) mod 2^16)``, where ``LO`` and ``HI`` are that axis's ``CELL_LO`` and ``CELL_HI`` registers. An axis with ``LO`` equal to ``HI`` spans the whole box, so no atom leaves across it. A cell may wrap over the box edge (``LO`` above ``HI``). A leaving atom's state is written back kicked and drifted, and its position is not sent.
 
 Migration
 ---------
