@@ -409,7 +409,7 @@ Resets
      - 16 ``ring_clk`` cycles
      - lets the core side see the ring in reset and drop its half of the handshake
 
-Both may be asserted together or alone, at any time. After either ends, the first access of the other side is served normally.
+Both may be asserted together or alone, at any time. After either ends, the first access of the other side is served normally. The ring node leaves reset on the second ``ring_clk`` edge after ``ring_rst_n`` rises and passes words on unchanged until then, so the ring master, which shares ``ring_rst_n``, starts its first frame no earlier than the third edge.
 
 Where requests meet
 -------------------

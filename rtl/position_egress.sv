@@ -168,9 +168,19 @@ module position_egress #(
   always_ff @(posedge clk) begin
     if (pop) begin
       pos_tdata <= head[255:0];
-      pos_tlast <= head[256];
     end else if (bypass) begin
       pos_tdata <= beat;
+    end
+  end
+
+  // The last flag is reset with the valid bit, so that no control output of
+  // the block is unknown after reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pos_tlast <= 1'b0;
+    end else if (pop) begin
+      pos_tlast <= head[256];
+    end else if (bypass) begin
       pos_tlast <= beat_last;
     end
   end
