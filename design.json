@@ -49,6 +49,7 @@
   "bench": {
     "top": "pamplonita_tb",
     "files": [
+      "tb/pamplonita_tb_pkg.sv",
       "tb/pamplonita_tb.sv"
     ],
     "inc": [],
@@ -56,8 +57,16 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=migration",
+      "+test=reset_traffic",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2",
+      "+test=corners",
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",
