@@ -1,6 +1,6 @@
 // Pamplonita-INT top: RESPA integrator and atom migration for one home cell
 module pamplonita #(
-  parameter int KICK_LANES = 2
+  parameter int KICK_LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
