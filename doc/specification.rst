@@ -76,7 +76,7 @@ A lane walks the slots of its bank in ascending order. The state SRAM has one po
 
 Per axis the lane forms the product of the atom's factor with the pre-scaled sum of the two classes' forces, so the kick rounds exactly once. The scale by 2^(e + 1) has only the few amounts that the passes use (0 to 4), so it is built as a sporadic shifter in the manner of the sporadic logarithmic shifter paper (Section III), as a small set of hard-wired shifts behind a multiplexer, not as a full barrel shifter.
 
-With ``KICK_LANES`` = 2 the lanes take one bank each, in parallel. With 1 the lane takes the even bank and then the odd bank, and an inner step takes 1,024 cycles.
+With ``KICK_LANES`` = 2 the lanes take one bank each, in parallel. With 1 the lane takes the even bank and then the odd bank, and an inner step takes 1,024 cycles plus fill. The block is built with one lane (see Size).
 
 Positions
 ~~~~~~~~~
@@ -163,7 +163,7 @@ Every port on these interfaces meets a register next to its pin, so the inside b
 Floorplan
 ---------
 
-The plan's first estimate puts the standard cells at about 6,150 um2 (scan flops at 0.36 um2, logic at about 0.08) and the macros at 7,834 um2. At the starting utilisation of 56% the core is about 25,000 um2, which at 1.3:1 is about 180 x 139 um. The first synthesis replaces these figures (see runs/).
+The plan's first estimate put the standard cells at about 6,150 um2 (scan flops at 0.36 um2, logic at about 0.08) and the macros at 7,834 um2, so that at the starting utilisation of 56% the core was about 25,000 um2, or about 180 x 139 um at 1.3:1. The floorplan script derives the outline from the synthesized netlist instead. With one lane it counts 5,732 um2 of cells, 529 um2 of growth from the scan flops and 424 um2 of hold buffers for the SRAM inputs, so the core is 183.9 x 140.9 um (25,915 um2) and the die 186.0 x 143.1 um (run 01).
 
 From west to east the core holds these bands.
 
@@ -230,6 +230,8 @@ Size
      - 47,000
 
 Hold buffers at the 1,172 switching SRAM inputs (about five each) and for scan and the ports add about 9,000 cells as placed. ``KICK_LANES`` is the sizing parameter. Cells are counted at the first synthesis and after the first placement with hold repair, and the parameter is set to come nearest 50,000 cells as placed. The kick channel holds either lane count.
+
+The first synthesis (runs/, run 01) gave 57,673 cells with two lanes and 44,536 with one, and 62,900 and 49,257 instances after placement, before hold repair. A lane came out at about 13,000 cells, well above the plan's 10,000, because the multipliers and adders that meet 941 ps need carry-save trees and prefix adders. Two lanes would place at about 69,000 cells, one at about 55,000, so ``KICK_LANES`` is 1. The inner step then takes 1,024 cycles plus fill, and the throughput of the force streams is unchanged.
 
 Verification
 ------------

@@ -118,11 +118,15 @@ module regs (
       if (access_address == ADDRESS_OUTER_STEPS) begin
         outer_steps <= access_data;
       end
-      if (access_address >= 7'h08 && access_address <= 7'h0d) begin
-        bounds[16 * access_address[2:0] +: 16] <= access_data;
+      for (int index = 0; index < 6; index++) begin
+        if (access_address == 7'(8 + index)) begin
+          bounds[16 * index +: 16] <= access_data;
+        end
       end
-      if (access_address[6:4] == 3'b001) begin
-        factors[16 * access_address[3:0] +: 16] <= access_data;
+      for (int index = 0; index < 16; index++) begin
+        if (access_address == 7'(16 + index)) begin
+          factors[16 * index +: 16] <= access_data;
+        end
       end
     end
   end
