@@ -1,0 +1,107 @@
+# pamplonita: RTL to GDS on OpenROAD-flow-scripts (asap7) and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+VIEWS ?= build/views
+NUM_CORES ?= 8
+
+# The platform overwrites DONT_USE_CELLS in a design configuration, so it is given on make's command line.
+# DFFHQx4 has no scan twin; the rest is the platform's own list.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+FLOW_WORK = $(abspath $(FLOW_BUILD))
+RESULTS = $(FLOW_WORK)/results/asap7/pamplonita/base
+ORFS = mkdir -p $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_WORK) \
+  -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/stages.mk \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' $(if $(VERILOG_FILES),VERILOG_FILES='$(VERILOG_FILES)')
+
+SIGNOFF_CONFIG = signoff/pamplonita.toml
+
+# Scripts that make signoff runs after the sign-off command, each from the project's root
+SIGNOFF_SCRIPTS =
+
+.PHONY: synth floorplan place cts route final views ci-place early floorplan-check floorplan-check-selftest model bench signoff clean-flow
+
+# Flow stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# Hand-off views
+# Each Liberty view is written in a session of its own, since one session with both corners gives the
+# fast view the slow clock-to-output.
+views: final
+	mkdir -p $(VIEWS)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/6_final.gds $(VIEWS)/pamplonita.gds
+	cp $(RESULTS)/pamplonita.lef $(VIEWS)/pamplonita.lef
+	cp $(RESULTS)/pamplonita_slow.lib $(VIEWS)/pamplonita_ss.lib
+	cp $(RESULTS)/pamplonita_fast.lib $(VIEWS)/pamplonita_ff.lib
+	cp $(RESULTS)/6_final.v $(VIEWS)/pamplonita.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/pamplonita.spef
+	cp flow/constraints/pamplonita_func.sdc flow/constraints/pamplonita_shift.sdc $(VIEWS)/
+
+# Continuous integration
+# The placement stage ends in flow/place_checks.tcl, which stops the flow on an unconstrained endpoint,
+# a constraint that matches nothing, an illegal macro or a supply pin on no net.
+ci-place:
+	rm -rf $(FLOW_WORK)
+	$(ORFS) place
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/results/asap7/pamplonita/base/3_place.odb
+
+floorplan-check:
+	ODB=$(RESULTS)/3_place.odb CONFIG=flow/config.mk CHAINS=$(RESULTS)/scan_chains.txt \
+	  openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
+# A copy of the placed database with one macro turned by 90 degrees and one pin moved to the wrong edge.
+# The check must fail on it, for both.
+floorplan-check-selftest:
+	mkdir -p $(FLOW_BUILD)/selftest
+	ODB=$(RESULTS)/3_place.odb SPOILED=$(FLOW_BUILD)/selftest/spoiled.odb \
+	  openroad -no_init -exit -threads 1 scripts/spoil_floorplan.tcl > $(FLOW_BUILD)/selftest/spoil.log 2>&1
+	if ODB=$(FLOW_BUILD)/selftest/spoiled.odb CONFIG=flow/config.mk CHAINS=$(RESULTS)/scan_chains.txt \
+	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > $(FLOW_BUILD)/selftest/check.log 2>&1; then \
+	  cat $(FLOW_BUILD)/selftest/check.log; echo "the floorplan check passed a spoiled database"; exit 1; \
+	fi
+	grep "FAIL" $(FLOW_BUILD)/selftest/check.log
+	grep -q "FAIL: .* is R90, not rotated" $(FLOW_BUILD)/selftest/check.log
+	grep -q "FAIL: .*fast_tdata.0. on the east edge" $(FLOW_BUILD)/selftest/check.log
+	echo "the floorplan check failed the spoiled database, as it must"
+
+# Placeholders for the formal models and the bench
+model:
+	$(MAKE) -C formal
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Full sign-off from a clean build
+signoff:
+	rm -rf $(FLOW_WORK) $(VIEWS)
+	$(MAKE) views
+	signoff run $(SIGNOFF_CONFIG)
+	for script in $(SIGNOFF_SCRIPTS); do $$script || exit 1; done
+
+clean-flow:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,87 @@
+# ORFS design configuration for pamplonita on asap7
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME = pamplonita
+export DESIGN_NICKNAME = pamplonita
+export PLATFORM = asap7
+
+# Design sources
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/constraints/pamplonita_func.sdc
+
+# The flow unsets SDC_FILE after synthesis, so the clock tree hook finds the constraints here.
+export PAMPLONITA_SDC = $(SDC_FILE)
+export PAMPLONITA_SDC_DIR = $(FLOW_DIR)/constraints
+export PAMPLONITA_FLOW_DIR = $(FLOW_DIR)
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# The register files have no layout, so the merge keeps them as empty cells.
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+# LVT comes first, so flops and clock buffers are LVT. RVT must stay in, for the clock gate cells that the RTL instantiates.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis maps at the slow corner, and the stages after it time both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# Adders are left to the flow's timing-driven ABC run instead of the stock full-adder map and synth's own ABC pass.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+# DONT_USE_CELLS is passed on make's command line (see the Makefile), because the platform overwrites it here.
+
+# Floorplan
+# The outline is derived from the netlist in outline.tcl, at the specification's starting utilisation.
+export PAMPLONITA_UTILISATION = 56
+export PAMPLONITA_ASPECT = 1.3
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+
+# Macros and pins are placed in the footprint hook, so the flow's own pin placement is skipped.
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# A keep-out of four rows around each macro, for pin access and the grid. The hold buffers go just outside it.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+# Just above the starting utilisation, so that logic spreads over the core and leaves room at the macro pins.
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# Clock tree
+# Timing repair runs in the hook, after the SDC is read again with the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Hold is repaired with 15 ps to spare, for the difference between the flow's parasitics and sign-off's
+# extraction and for the chip level.
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# The stock metrics reports cost time at every stage, and sign-off measures what matters.
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,158 @@
+# Scan chains by location
+# Eight chains on clk and one on ring_clk. The clk flops are cut into eight vertical strips of equal count,
+# and each chain runs north up the west half of its strip and back south down the east half, between its
+# ports on the south edge. The stages of a synchroniser stay together and in order, so that a first stage
+# feeds only its second stage and no chain ends on it. SDFHx* has only QN, so every flop inverts the shift
+# data; scan_chains.txt records each chain's order and whether its output is inverted.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster $::env(HOLD_BUF_CELL)]
+lassign {A Y} buffer_in buffer_out
+
+proc flop_clock {inst} {
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if {[llength $clocks] != 1} {
+    utl::error FLW 920 "Scan stitch: [$inst getName] has [llength $clocks] clocks"
+  }
+  return [get_name [lindex $clocks 0]]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The flop whose D is reached from this one's QN, directly or through one inverter or buffer.
+proc next_stage {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} { return "" }
+  set found {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst || ![$iterm isInputSignal]} continue
+    set master [[$load getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $load
+    } elseif {[regexp {^(INV|BUF|HB)} $master]} {
+      foreach out [$load getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach far [[$out getNet] getITerms] {
+          if {[string match SDFH* [[[$far getInst] getMaster] getName]] && [[$far getMTerm] getName] eq "D"} {
+            lappend found [$far getInst]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Flops by clock, with synchroniser stages grouped into one unit each
+set units [dict create]
+set in_group [dict create]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+}
+foreach inst $flops {
+  if {![string match -nocase *sync* [$inst getName]]} continue
+  foreach next [next_stage $inst] {
+    if {[string match -nocase *sync* [$next getName]]} { dict set in_group $next $inst }
+  }
+}
+foreach inst $flops {
+  if {[dict exists $in_group $inst]} continue
+  set group [list $inst]
+  set stage $inst
+  while {1} {
+    set follower ""
+    dict for {later earlier} $in_group {
+      if {$earlier eq $stage} { set follower $later }
+    }
+    if {$follower eq ""} break
+    lappend group $follower
+    set stage $follower
+  }
+  dict lappend units [flop_clock $inst] [list {*}[centre $inst] $group]
+}
+
+if {[lsort [dict keys $units]] ne {clk ring_clk}} {
+  utl::error FLW 921 "Scan stitch: flops on clocks [dict keys $units], expected clk and ring_clk"
+}
+
+proc stitch {chain clock members} {
+  upvar 1 block block buffer_master buffer_master buffer_in buffer_in buffer_out buffer_out report report
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+
+  # Input buffer next to the port, then each SI from the previous QN
+  set source [odb::dbNet_create $block scan_chain${chain}_in]
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  [$buffer findITerm $buffer_in] connect [$in_port getNet]
+  [$buffer findITerm $buffer_out] connect $source
+  set flops {}
+  foreach member $members {
+    foreach flop [lindex $member 2] {
+      [$flop findITerm SI] connect $source
+      set source [[$flop findITerm QN] getNet]
+      if {$source eq "NULL"} {
+        set source [odb::dbNet_create $block "[$flop getName]_scan_out"]
+        [$flop findITerm QN] connect $source
+      }
+      lappend flops [$flop getName]
+    }
+  }
+
+  # The output was tied low in the RTL; its tie cell goes and a buffer drives it from the chain's end.
+  set old [$out_port getNet]
+  foreach iterm [$old getITerms] {
+    set driver [$iterm getInst]
+    if {[string match TIE* [[$driver getMaster] getName]] && [llength [$old getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+    }
+  }
+  $out_port disconnect
+  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+    odb::dbNet_destroy $old
+  }
+  set sink [odb::dbNet_create $block scan_chain${chain}_out]
+  $out_port connect $sink
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$buffer findITerm $buffer_in] connect $source
+  [$buffer findITerm $buffer_out] connect $sink
+
+  foreach {name port} [list scan_in_buffer_$chain $in_port scan_out_buffer_$chain $out_port] {
+    set box [$port getBBox]
+    set inst [$block findInst $name]
+    $inst setLocation [$box xMin] [[$block getCoreArea] yMin]
+    $inst setPlacementStatus PLACED
+  }
+  puts $report [format "chain %d clock %s flops %d output %s" $chain $clock [llength $flops] \
+    [expr {[llength $flops] % 2 ? "inverted" : "true"}]]
+  puts $report "  [join $flops "\n  "]"
+  utl::report [format "Scan stitch: chain %d on %s, %d flops" $chain $clock [llength $flops]]
+}
+
+proc by_x {a b} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
+proc by_y {a b} { return [expr {[lindex $a 1] - [lindex $b 1]}] }
+
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+
+# Core chains 0 to 7
+set core_units [lsort -command by_x [dict get $units clk]]
+set count [llength $core_units]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set strip [lrange $core_units [expr {$chain * $count / 8}] [expr {($chain + 1) * $count / 8 - 1}]]
+  set half [expr {[llength $strip] / 2}]
+  set up [lsort -command by_y [lrange $strip 0 [expr {$half - 1}]]]
+  set down [lreverse [lsort -command by_y [lrange $strip $half end]]]
+  stitch $chain clk [concat $up $down]
+}
+
+# Ring chain 8
+set ring_units [lsort -command by_y [dict get $units ring_clk]]
+stitch 8 ring_clk $ring_units
+
+close $report
