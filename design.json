@@ -66,7 +66,8 @@
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
       "+test=corners",
-      "+test=ring"
+      "+test=ring",
+      "+test=exodus"
     ]
   },
   "spec": "doc/specification.rst",
@@ -79,8 +80,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/constraints/pamplonita_func.sdc",
-      "flow/constraints/pamplonita_shift.sdc"
+      "flow/constraints/pamplonita_func.sdc"
     ]
   },
   "goal": {

@@ -29,6 +29,7 @@ OP_HOOK = 0x0A
 MODE_EAGER = 1
 MODE_SCALING = 2
 MODE_STRAY = 4
+MODE_FLOOD = 8
 
 # Unload checks
 UNLOAD_SCALING_REFERENCE = 1
@@ -39,6 +40,7 @@ GOLDEN = 0x9E3779B9
 HEAVY_CODE = 0x5A
 HEAVY_COUNT = 40
 STRAY_FORCE = (0x7FFF, 0x7FFF, 0x7FFF)
+FLOOD_COUNT = 32800
 
 
 # Force stream shared with the testbench, which computes the same function
@@ -93,6 +95,12 @@ def scaling_packet(slot):
     value = mix(0x00C0FFEE ^ slot)
     force = [sext13(value), sext13(value >> 13), sext13(mix(value))]
     return pm.force_packet(slot, force)
+
+
+def flood_packets(records):
+    """Strays to every free slot in turn, enough on both streams to saturate STRAY_COUNT."""
+    free = [slot for slot in range(pm.SLOTS) if slot not in records]
+    return [pm.force_packet(free[index % len(free)], STRAY_FORCE) for index in range(FLOOD_COUNT)]
 
 
 def stray_slots(records):
@@ -185,6 +193,8 @@ class Case:
             packets.extend(slot_packets(pm.FAST, delivery, slot, records[slot]))
         if self.mode & MODE_STRAY:
             packets.extend(pm.force_packet(slot, STRAY_FORCE) for slot in stray_slots(records))
+        if self.mode & MODE_FLOOD:
+            packets.extend(flood_packets(records))
         return packets
 
     def slow_source(self, records):
@@ -195,6 +205,8 @@ class Case:
         packets = []
         for slot in sorted(records):
             packets.extend(slot_packets(pm.SLOW, delivery, slot, records[slot]))
+        if self.mode & MODE_FLOOD:
+            packets.extend(flood_packets(records))
         return packets
 
     # Operations
@@ -534,6 +546,12 @@ def corners():
     case.configure(0, 0)
     case.run(MODE_EAGER)
     case.status_reads()
+    case.run(MODE_FLOOD)
+    if case.cell.stray_count != 0xFFFF:
+        raise RuntimeError("corners: the flood did not saturate STRAY_COUNT")
+    case.read(pm.STRAY_COUNT)
+    case.write(pm.STRAY_COUNT, 0)
+    case.read(pm.STRAY_COUNT)
     case.unload()
     return case
 
@@ -556,6 +574,8 @@ def ring():
 
     case.run(0, balanced_arrivals(lows, highs), during)
     case.read(pm.STATUS)
+    case.write(pm.STATUS, 0x10)
+    case.read(pm.STATUS)
     case.write(pm.STATUS, 0x20)
     case.status_reads()
     case.read(pm.FACTORS + 3)
@@ -563,8 +583,63 @@ def ring():
     return case
 
 
+EXODUS_DRIFT = 1 << 20
+
+
+def exodus():
+    """Half the cell leaves at the first boundary, the refilled cell all at the second.
+
+    The slots with bit 5 clear leave first, so every slot leaves at one boundary while
+    the slot 32 away stays. At k = 2 a stayer drifts three times before the second
+    boundary and an arrival twice, each far enough to cross the low x edge.
+    """
+    case = Case("exodus", 10)
+    lows, highs = [0x4000, 0, 0], [0xC000, 0, 0]
+    edge = lows[0] << 16
+    case.bounds(lows, highs)
+    case.factors(QUIET_FACTORS)
+    rng = case.rng
+    atoms = []
+    for slot in range(pm.SLOTS):
+        word_ = quiet_atom(rng, 0x7000 + slot, lows, highs)
+        position = pm.state_position(word_)
+        velocity = pm.state_velocity(word_)
+        if slot & 32:
+            position[0] = edge + EXODUS_DRIFT + EXODUS_DRIFT // 2 + rng.randrange(1 << 12)
+            velocity[0] = -(EXODUS_DRIFT + rng.randrange(1 << 12)) & MASK32
+        else:
+            position[0] = edge + rng.randrange(1 << 12)
+            velocity[0] = -(4 * EXODUS_DRIFT + rng.randrange(EXODUS_DRIFT)) & MASK32
+        atoms.append(pm.with_motion(word_, position, velocity))
+    case.load(atoms)
+    case.read(pm.ATOM_COUNT)
+    case.configure(1, 2)
+    departures = []
+
+    def arrivals(case_, leavers):
+        departures.append(list(case_.cell.last_leavers))
+        if len(departures) == 1:
+            atoms_ = []
+            for index in range(leavers):
+                word_ = quiet_atom(rng, 0x8000 + index, lows, highs)
+                position = pm.state_position(word_)
+                velocity = pm.state_velocity(word_)
+                position[0] = edge + EXODUS_DRIFT // 2 + rng.randrange(1 << 12)
+                velocity[0] = -(EXODUS_DRIFT + rng.randrange(1 << 12)) & MASK32
+                atoms_.append(pm.with_motion(word_, position, velocity))
+            return atoms_
+        return [quiet_atom(rng, 0x9000 + index, lows, highs) for index in range(6)]
+
+    case.run(0, arrivals)
+    case.status_reads()
+    case.unload()
+    if departures != [[slot for slot in range(pm.SLOTS) if not slot & 32], list(range(pm.SLOTS))]:
+        raise RuntimeError("exodus: the leavers are not the planned slots")
+    return case
+
+
 def main():
-    cases = [workload(), backpressure(), migration_full(), migration_near_full(), migration(), *reset_traffic(), corners(), ring()]
+    cases = [workload(), backpressure(), migration_full(), migration_near_full(), migration(), *reset_traffic(), corners(), ring(), exodus()]
     total = 0
     for case in cases:
         size = case.write_files()

@@ -273,6 +273,48 @@ def test_full_cell_overflow():
     assert len(cell.network) == 2
 
 
+def test_whole_cell_leaves_at_one_boundary():
+    cell = pm.Cell()
+    cell.network = [pm.pack_state((0x50000000, 0, 0), (0, 0, 0), tag=t) for t in range(512)] + [pm.MARKER_FLIT]
+    cell.load()
+    cell.write(pm.CELL_BOUNDS, 0x1000)
+    cell.write(pm.CELL_BOUNDS + 1, 0x2000)
+    cell.write(pm.OUTER_STEPS, 1)
+    cell.network = [pm.pack_state((0x18000000, 0, 0), (0, 0, 0), tag=600 + t) for t in range(3)]
+    cell.network.append(pm.MARKER_FLIT)
+    trace = Trace()
+    cell.run(null_source, null_source, trace)
+    # all 512 leave in slot order, then the arrivals fill an empty cell from slot 0
+    assert [pm.state_tag(flit) for flit in trace.flits[0][:-1]] == list(range(512))
+    assert trace.flits[0][-1] == pm.MARKER_FLIT
+    assert cell.occupied() == [0, 1, 2]
+    assert sorted(trace.steps[1]) == [0, 1, 2]
+
+
+def test_stray_count_saturates():
+    cell = pm.Cell()
+    stray = pm.force_packet(3, (1, 1, 1))
+    cell.deliver(pm.FAST, [stray] * 0xFFFE)
+    assert cell.read(pm.STRAY_COUNT) == 0xFFFE
+    cell.deliver(pm.SLOW, [stray] * 3)
+    assert cell.read(pm.STRAY_COUNT) == 0xFFFF
+    cell.write(pm.STRAY_COUNT, 0x1234)
+    assert cell.read(pm.STRAY_COUNT) == 0
+
+
+def test_status_bits_clear_one_by_one():
+    cell = pm.Cell()
+    cell.overflow = True
+    cell.drop_write()
+    assert cell.read(pm.STATUS) == 0x30
+    cell.write(pm.STATUS, 0x10)
+    assert cell.read(pm.STATUS) == 0x20
+    cell.write(pm.STATUS, 0x10)
+    assert cell.read(pm.STATUS) == 0x20
+    cell.write(pm.STATUS, 0x20)
+    assert cell.read(pm.STATUS) == 0
+
+
 def test_stray_to_free_slot_never_reaches_arrival():
     cell = pm.Cell()
     cell.write(pm.FACTORS, 8192)

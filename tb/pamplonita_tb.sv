@@ -198,6 +198,9 @@ module pamplonita_tb;
   int ni_markers_in_buffer = 0;
   int ni_in_gap_percent = 0;
   int ni_out_depth = 8;
+  bit ni_out_batch = 1'b0;          // drain only when full or after our end marker
+  bit ni_out_draining = 1'b0;
+  int ni_out_peak = 0;
   int ni_out_drain_interval = 1;
   int ni_out_held = 0;
   int ni_out_to_grant = 0;
@@ -290,6 +293,17 @@ module pamplonita_tb;
     end
   endfunction
 
+  // Strays to every free slot in turn, on both streams, to saturate STRAY_COUNT
+  function automatic void push_flood(ref logic [63:0] beats [$]);
+    int free [$];
+    for (int slot = 0; slot < 512; slot++) begin
+      if (!got[slot]) free.push_back(slot);
+    end
+    for (int index = 0; index < FLOOD_COUNT; index++) begin
+      beats.push_back(force_word(9'(free[index % free.size()]), STRAY_FORCE, 6'd0, 1'b0));
+    end
+  endfunction
+
   function automatic void batch_delivery(input int force_class, input int delivery);
     logic [31:0] slot_h [512];
     int slot_count [512];
@@ -343,6 +357,7 @@ module pamplonita_tb;
       group++;
     end
     if (force_class == 0 && (run_mode & MODE_STRAY) != 0) push_strays(beats);
+    if ((run_mode & MODE_FLOOD) != 0) push_flood(beats);
     if (beats.size() == 0) beats.push_back(null_packet(32'(delivery)));
     foreach (beats[index]) push_beat(force_class, beats[index], index == beats.size() - 1);
   endfunction
@@ -519,6 +534,8 @@ module pamplonita_tb;
     if (ni_out_granted_unused == 0) fail("migration flit sent without a credit");
     else ni_out_granted_unused--;
     ni_out_held++;
+    if (ni_out_held > ni_out_peak) ni_out_peak = ni_out_held;
+    if (ni_out_batch && flit[200]) ni_out_draining = 1'b1;
     if (mig_index >= expected_flit_count) begin
       fail($sformatf("unexpected migration flit %h", flit));
       return;
@@ -632,6 +649,7 @@ module pamplonita_tb;
       ni_out_granted_unused = 0;
       ni_out_grant_delay = 16;
       ni_out_drain_timer = 0;
+      ni_out_draining = 1'b0;
     end else begin
       // Arrivals: the credit count starts at zero and rises by one per credit pulse
       if (mig_in_credit) begin
@@ -662,7 +680,8 @@ module pamplonita_tb;
         ni_out_grant_delay--;
         if (ni_out_grant_delay == 0) ni_out_to_grant = ni_out_depth;
       end
-      if (ni_out_held > 0) begin
+      if (ni_out_batch && ni_out_held >= ni_out_depth) ni_out_draining = 1'b1;
+      if (ni_out_held > 0 && (!ni_out_batch || ni_out_draining)) begin
         ni_out_drain_timer++;
         if (ni_out_drain_timer >= ni_out_drain_interval) begin
           ni_out_drain_timer = 0;
@@ -670,6 +689,7 @@ module pamplonita_tb;
           ni_out_to_grant++;
         end
       end
+      if (ni_out_held == 0) ni_out_draining = 1'b0;
       if (ni_out_to_grant > 0) begin
         next_mig_out_credit = 1'b1;
         ni_out_to_grant--;
@@ -1278,6 +1298,20 @@ module pamplonita_tb;
     play_case("corners");
   endtask
 
+  // Every atom leaves at one boundary. The interface grants its 300-flit buffer up front and
+  // returns credits only when the buffer is full or our end marker is in it, so a sender that
+  // miscounts its credits hangs.
+  task automatic test_exodus();
+    withhold_step_a = 1;
+    withhold_after = 260;
+    withhold_cycles = 1500;
+    play_case("exodus");
+    if (!withheld_done_a) fail("position stream was not withheld while arrivals were placed");
+    if (ni_out_peak != ni_out_depth) begin
+      fail($sformatf("interface buffer peaked at %0d flits, expected it full at %0d", ni_out_peak, ni_out_depth));
+    end
+  endtask
+
   task automatic test_ring();
     logic [15:0] answer;
     logic [15:0] answer_data;
@@ -1326,6 +1360,10 @@ module pamplonita_tb;
       "reset_random": watchdog_limit = 200000;
       default: watchdog_limit = 120000;
     endcase
+    if (test_name == "exodus") begin
+      ni_out_depth = 300;
+      ni_out_batch = 1'b1;
+    end
     start_bench(test_name == "reset_random");
     case (test_name)
       "workload": test_workload();
@@ -1335,6 +1373,7 @@ module pamplonita_tb;
       "reset_random": test_reset_random();
       "corners": test_corners();
       "ring": test_ring();
+      "exodus": test_exodus();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finishing = 1'b1;

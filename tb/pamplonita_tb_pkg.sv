@@ -19,6 +19,7 @@ package pamplonita_tb_pkg;
   localparam int MODE_EAGER = 1;
   localparam int MODE_SCALING = 2;
   localparam int MODE_STRAY = 4;
+  localparam int MODE_FLOOD = 8;
 
   // Unload checks
   localparam int UNLOAD_SCALING_REFERENCE = 1;
@@ -38,6 +39,7 @@ package pamplonita_tb_pkg;
   localparam logic [7:0] HEAVY_CODE = 8'h5A;
   localparam int HEAVY_COUNT = 40;
   localparam logic [47:0] STRAY_FORCE = {16'h7FFF, 16'h7FFF, 16'h7FFF};
+  localparam int FLOOD_COUNT = 32800;
 
   function automatic logic [31:0] mix(input logic [31:0] value);
     logic [31:0] h;
