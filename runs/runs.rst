@@ -1,0 +1,44 @@
+Runs
+====
+
+Each run that decided something, with its record in this folder. Slack is at the slow corner for setup and the fast corner for hold, in ps, from the flow's own timing unless the record says otherwise. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - 01, two lanes
+     - placement
+     - -70 (global placement)
+     - -742
+     - not run
+     - not read
+     - not run
+     - 7,348 (synthesis)
+     - 62,900
+   * - 01, one lane
+     - placement
+     - not read
+     - not read
+     - not run
+     - not read
+     - not run
+     - 5,715 (synthesis)
+     - 49,257
+   * - 02
+     - placement
+     - +24.4
+     - 0
+     - not run
+     - 0.193 (placer)
+     - not run
+     - 6,261 (synthesis with scan)
+     - 49,370
