@@ -236,4 +236,33 @@ The first synthesis (runs/, run 01) gave 57,673 cells with two lanes and 44,536 
 Verification
 ------------
 
-The reference model (``model/pamplonita_model.py``) is written from the interface document and is bit-exact at the level of transactions: accumulator sums, states after each pass, positions of each step, migration and the final state read back by ``UNLOAD``. The self-checking testbench drives both force streams from a model of the force pipelines, whose forces are a fixed function of the positions it receives, so any wrong position corrupts every later result. Its runs and what each covers are listed in the design review table (Pamplonita-INT design review).
+The reference model (``model/pamplonita_model.py``) is written from the interface document and is bit-exact at the level of transactions: accumulator sums, states after each pass, positions of each step, migration and the final state read back by ``UNLOAD``. The self-checking testbench drives both force streams from a model of the force pipelines, whose forces are a fixed function of the positions it receives, so any wrong position corrupts every later result. Its runs are listed below, and the design review table (Pamplonita-INT design review) names the run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - 420 atoms, back-to-back runs at k = 1 (N = 3), 2, 4 and 8 (N = 2) with migration at every boundary, same-slot runs one to three cycles apart, sums that wrap, null beats; the slow-kick scaling check (k = 4 against k = 1); the stall and step-time figures
+   * - ``backpressure``
+     - ``pos_tready`` withheld for whole B and KD passes while next-step packets are offered, and 60% random ``pos_tready``
+   * - ``migration``
+     - full-cell overflow with the credit withheld, a nearly full cell, credit exhaustion, early arrivals, leaving and arriving atoms in one bank, stray packets to free and leaving slots followed by arrivals into them
+   * - ``exodus``
+     - half the cell and then the whole cell leaving, with an interface that grants 300 credits and returns them only when its buffer is full
+   * - ``reset_traffic``
+     - ``rst_n`` alone in mid-migration with the interface released first, ``ring_rst_n`` alone in mid-access, accesses in the first cycle after each reset
+   * - ``reset_random`` (two seeds)
+     - both resets at their minimum lengths, alone and together, from a random start and at every cycle offset of a ring-to-core register write
+   * - ``corners``
+     - a marker packet to the first slot of a pass, packets offered while ``tready`` is low and between runs, ``STRAY_COUNT`` saturation and clear, an N = 0 run
+   * - ``ring``
+     - enumeration, frames for other nodes, not-ready answers and retries, back-to-back writes, dropped configuration writes during a run, a ring reset in mid-access
+
+The runs take about 3 s of simulation together. With no mutant on, every run passes on the RTL and on the synthesized netlist (``signoff`` gatesim on ``1_2_yosys.v``).
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+``make model`` runs two Murphi models with rumur, and ``make -C formal selftest`` shows each of them failing on five planted faults. The message model (``formal/link.m``) has both link ends, two slots per bank, five atoms, our four-flit buffer and a two-flit interface buffer, zero link latency, end markers, the release after pass B, slot allocation, ``LOAD``, ``UNLOAD``, the overflow stop and a reset of both ends with up to two cycles of skew. It checks that every atom is in exactly one place, that credits balance, that markers and ``pos_tlast`` come in order, that no flit or credit reaches an end in reset, and that the only stop is the overflow stop (398,000 states, 9 s). The pipeline model (``formal/pipeline.m``) follows both accumulate pipelines cycle by cycle with their bypasses, the stray check, the passes' read and clear, and the migration units' reads and writes, over one slot per bank (4.3 million states, 92 s). It keeps sums modulo 3, because modulo 4 took 285 s, and it leaves out deadlock, lane stalls and the full cell, which the message model covers. Neither model has more than one reset after power-on, a one-sided reset or a link latency above zero.
