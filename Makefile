@@ -47,15 +47,14 @@ final:
 
 # Hand-off views
 # Each Liberty view is written in a session of its own, since one session with both corners gives the
-# fast view the slow clock-to-output.
+# fast view the slow clock-to-output. flow/views.tcl reads the functional SDC without its driving cells.
 views: final
 	mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
+	  VIEWS_LIB=$(abspath $(VIEWS))/pamplonita_ss.lib VIEWS_LEF=$(abspath $(VIEWS))/pamplonita.lef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast \
+	  VIEWS_LIB=$(abspath $(VIEWS))/pamplonita_ff.lib VIEWS_LEF=$(abspath $(VIEWS))/pamplonita.lef
 	cp $(RESULTS)/6_final.gds $(VIEWS)/pamplonita.gds
-	cp $(RESULTS)/pamplonita.lef $(VIEWS)/pamplonita.lef
-	cp $(RESULTS)/pamplonita_slow.lib $(VIEWS)/pamplonita_ss.lib
-	cp $(RESULTS)/pamplonita_fast.lib $(VIEWS)/pamplonita_ff.lib
 	cp $(RESULTS)/6_final.v $(VIEWS)/pamplonita.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/pamplonita.spef
 	cp flow/constraints/pamplonita_func.sdc flow/constraints/pamplonita_shift.sdc $(VIEWS)/
