@@ -1,10 +1,10 @@
 # Die and core outline from the synthesized netlist
 #
 # The core holds the netlist's standard cells, the growth from the scan swap (each DFFHQN becomes the SDFH
-# of the same drive), the hold buffers that the SRAM inputs will need (five HOLD_BUF_CELL for every switching
-# input pin, that is every signal input that is neither a clock nor tied) and the macros, at the
-# specification's starting utilisation. The die is that core plus CORE_MARGIN on every side, with a width
-# of PAMPLONITA_ASPECT times its height. Rows are kept in pairs so that the rails of the top and bottom rows match.
+# of the same drive) and the macros, at the specification's starting utilisation. Hold buffers, the clock
+# tree and repair come later and raise the utilisation from there. The die is that core plus CORE_MARGIN on
+# every side, with a width of PAMPLONITA_ASPECT times its height. Rows are kept in pairs so that the rails
+# of the top and bottom rows match.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -18,22 +18,10 @@ proc master_area {master} {
 set cell_area 0.0
 set scan_growth 0.0
 set macro_area 0.0
-set switching_inputs 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [master_area $master]}]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getIoType] ne "INPUT"} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      if {[get_property [sta::get_pin_error pin [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} continue
-      set tied 0
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
-      }
-      if {!$tied} { incr switching_inputs }
-    }
     continue
   }
   set cell_area [expr {$cell_area + [master_area $master]}]
@@ -42,9 +30,7 @@ foreach inst [$block getInsts] {
     set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area $master]}]
   }
 }
-set hold_area [expr {5 * $switching_inputs * [master_area [$db findMaster $::env(HOLD_BUF_CELL)]]}]
-
-set needed [expr {$cell_area + $scan_growth + $hold_area + $macro_area}]
+set needed [expr {$cell_area + $scan_growth + $macro_area}]
 set core_target [expr {$needed * 100.0 / $::env(PAMPLONITA_UTILISATION)}]
 set aspect $::env(PAMPLONITA_ASPECT)
 set margin $::env(CORE_MARGIN)
@@ -65,8 +51,7 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 
-utl::report [format "Outline: cells %.0f um2, scan growth %.0f, hold buffers %.0f for %d SRAM inputs, macros %.0f" \
-  $cell_area $scan_growth $hold_area $switching_inputs $macro_area]
+utl::report [format "Outline: cells %.0f um2, scan growth %.0f, macros %.0f" $cell_area $scan_growth $macro_area]
 utl::report [format "Outline: core %.3f x %.3f um (%.0f um2, %.1f%%), die %.3f x %.3f um (aspect %.3f)" \
   $core_width $core_height [expr {$core_width * $core_height}] \
   [expr {100.0 * $needed / ($core_width * $core_height)}] $die_width $die_height [expr {$die_width / $die_height}]]
