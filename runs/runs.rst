@@ -42,3 +42,21 @@ Each run that decided something, with its record in this folder. Slack is at the
      - not run
      - 6,261 (synthesis with scan)
      - 49,370
+   * - 03, stock tree
+     - clock tree
+     - -16.6
+     - -91.8
+     - +1.2
+     - not read
+     - not run
+     - not read
+     - 57,205
+   * - 03, hung gates
+     - clock tree
+     - -0.1
+     - -0.1
+     - +2.5
+     - not read
+     - not run
+     - not read
+     - 54,133

@@ -10,24 +10,24 @@ The design is **not signed off**. The RTL, its testbench, the protocol models an
 
 | Target (specification) | Result | Source |
 | --- | --- | --- |
-| core clock 941 ps at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 28 ps | placed setup slack +24 ps with ideal clocks; -16.6 ps after the first clock tree | runs 02 and 03 |
-| hold at FF, uncertainty 8 ps | +1.2 ps after the first clock tree (flow estimate) | run 03 |
+| core clock 941 ps at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 28 ps | placed setup slack +24 ps with ideal clocks; -0.1 ps after the clock tree (flow estimate) | runs 02 and 03 |
+| hold at FF, uncertainty 8 ps | +2.5 ps after the clock tree (flow estimate) | run 03 |
 | ring clock 250 MHz, scan shift 200 MHz | constrained in both modes; not yet timed on a routed layout | flow/constraints |
 | port budgets 376 ps, 518 ps, 2.0 ns | in the SDC from the mean clock arrival; early sign-off passes its constraint checks | `make early` |
 | one packet per cycle on each force stream | `bench_force_stall_cycles` = 0 | bench run `workload` |
 | bit-exact state for k = 1, 2, 4, 8 | every position step and the final state match the reference model | bench run `workload` |
 | SLVT at most 35% of cells | 10.7% at the floorplan | `scripts/physical_targets`, run 02 |
-| starting utilisation 56% | 56.0% including the planned hold buffers, 54.4% without them | run 02 |
+| starting utilisation 56% | 54.4% at the floorplan of run 02, whose outline also counted the planned hold buffers; the outline now counts cells, scan growth and macros only, for 56% | run 02 |
 | outline 1.3:1 | 186.03 x 143.10 um, 1.300 | run 02 |
 | signals on M1 to M7, M8 and M9 power | set in the flow; not yet routed | flow/config.mk |
 | static IR drop within 3% per rail | not yet run | |
-| about 50,000 cells | 44,507 synthesized, 49,257 placed, 57,205 after hold repair | runs 01 and 03 |
+| about 50,000 cells | 44,507 synthesized, 49,370 placed with taps, 54,133 after hold repair without taps | runs 01 to 03 |
 
 ## Status
 
 Closed: the specification and interface, the design review table, the Murphi models of the migration link and the accumulate pipeline, the reference model, the full RTL with one kick lane, the self-checking bench (nine runs, mutants 30 of 30 and 19 of 20, coverage 99.3% of lines and 98.8% of branches), the floorplan, power grid, scan insertion and placement.
 
-Open: the clock tree leaves about 300 ps of skew between gated and free branches, which costs hold buffers and setup slack. Routing, GDS, the hand-off views and the full sign-off run have not been completed.
+Open: the register clock arrivals still spread over 91 ps at the slow corner, and hold repair adds 8,870 buffers, mostly at input-port registers and scan inputs. Routing, GDS, the hand-off views and the full sign-off run are under way (run 04).
 
 ## Using the repository
 
