@@ -241,6 +241,32 @@ The order is P, then N outer steps of one B followed by k - 1 KD passes, then K.
 
 Each pass reads the forces computed from the positions sent by the pass before it. So the fast stream delivers once after each pass that sends positions, and the slow stream delivers once for the positions sent just before each B and before K. For example, at k = 4 and N = 2 the passes are P, B, KD, KD, KD, B, KD, KD, KD, K. The fast stream delivers nine steps and the slow stream three, computed from the positions of P, of the third KD and of the sixth KD.
 
+The sequences for two outer steps (N = 2) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Passes
+     - Fast deliveries
+     - Slow deliveries
+   * - 1
+     - P, B (half), B, K
+     - 3
+     - 3
+   * - 2
+     - P, B (half), KD, B, KD, K
+     - 5
+     - 3
+   * - 4
+     - P, B (half), KD, KD, KD, B, KD, KD, KD, K
+     - 9
+     - 3
+   * - 8
+     - P, B (half), KD x 7, B, KD x 7, K
+     - 17
+     - 3
+
 A pass that reads a class waits until that class's ``tlast`` beat has been accepted and its pipeline has drained. Pass B waits for both classes.
 
 Kick and drift arithmetic
