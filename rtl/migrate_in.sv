@@ -313,10 +313,9 @@ module migrate_in (
     end
     if (state == STATE_WRITE) begin
       state_addr <= index;
+      state_wdata <= head;
     end
   end
-
-  assign state_wdata = head;
 
   // Position record of the arrival, sent after the write
   always_ff @(posedge clk) begin
