@@ -22,7 +22,7 @@ ORFS = mkdir -p $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FL
 SIGNOFF_CONFIG = signoff/pamplonita.toml
 
 # Scripts that make signoff runs after the sign-off command, each from the project's root
-SIGNOFF_SCRIPTS =
+SIGNOFF_SCRIPTS = check-reset-x-netlist check-scan check-physical
 
 .PHONY: synth floorplan place cts route final views ci-place early floorplan-check floorplan-check-selftest model bench signoff clean-flow
 
@@ -99,8 +99,27 @@ bench:
 signoff:
 	rm -rf $(FLOW_WORK) $(VIEWS)
 	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG)
-	for script in $(SIGNOFF_SCRIPTS); do $$script || exit 1; done
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# The project's own checks, beyond what the sign-off command measures
+.PHONY: check-reset-x check-reset-x-netlist check-scan check-physical selftest-scripts
+
+check-reset-x:
+	scripts/reset_x_check rtl
+
+check-reset-x-netlist:
+	scripts/reset_x_check netlist $(RESULTS)/6_final.v
+
+check-scan:
+	scripts/scan_shift_check $(RESULTS)/6_final.v
+
+check-physical:
+	scripts/physical_targets $(RESULTS)/2_floorplan.odb $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+
+selftest-scripts:
+	scripts/reset_x_check selftest
+	scripts/scan_shift_check selftest
+	scripts/physical_targets selftest

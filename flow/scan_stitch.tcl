@@ -156,3 +156,12 @@ set ring_units [lsort -command by_y [dict get $units ring_clk]]
 stitch 8 ring_clk $ring_units
 
 close $report
+
+# Scan enable tree
+# The functional SDC holds scan_en at 0, so the resizer sees no slew on it and would leave the net of
+# some 7,000 SE pins unbuffered. We lift the case analysis for one repair_design, which builds the
+# buffer tree, and then put it back.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]

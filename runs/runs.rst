@@ -60,3 +60,12 @@ Each run that decided something, with its record in this folder. Slack is at the
      - not run
      - not read
      - 54,133
+   * - 04
+     - GDS and a first sign-off
+     - -43
+     - -1,256
+     - +4.4
+     - 0
+     - 0
+     - 7,406
+     - 58,048

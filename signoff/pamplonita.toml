@@ -29,6 +29,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after synthesis and stitches the chains after placement; scan_out is tied low in the RTL"
 
+# Reserved bits
+[[allow]]
+what = "unread_input"
+names = ["fast_tdata[9]", "fast_tdata[10]", "fast_tdata[11]", "fast_tdata[12]", "fast_tdata[13]", "fast_tdata[14]",
+         "slow_tdata[9]", "slow_tdata[10]", "slow_tdata[11]", "slow_tdata[12]", "slow_tdata[13]", "slow_tdata[14]"]
+reason = "bits 14:9 of a force packet are reserved and ignored, as the interface document's packet format states"
+
 # Clock domain crossings
 # The reset entry is held to func, because the scan muxes of the synchronisers' first stages take scan data in shift.
 [[crossing]]
