@@ -163,7 +163,7 @@ Every port on these interfaces meets a register next to its pin, so the inside b
 Floorplan
 ---------
 
-The plan's first estimate put the standard cells at about 6,150 um2 (scan flops at 0.36 um2, logic at about 0.08) and the macros at 7,834 um2, so that at the starting utilisation of 56% the core was about 25,000 um2, or about 180 x 139 um at 1.3:1. The floorplan script derives the outline from the synthesized netlist instead. With one lane it counts 5,732 um2 of cells, 529 um2 of growth from the scan flops and 424 um2 of hold buffers for the SRAM inputs, so the core is 183.9 x 140.9 um (25,915 um2) and the die 186.0 x 143.1 um (run 01).
+A first estimate put the standard cells at about 6,150 um2 (scan flops at 0.36 um2, logic at about 0.08) and the macros at 7,834 um2, so that at the starting utilisation of 56% the core was about 25,000 um2, or about 180 x 139 um at 1.3:1. The floorplan script derives the outline from the synthesized netlist instead, counting the cells, the growth from the scan swap and the macros. With one lane that is 5,715 um2 of cells, 529 um2 of scan growth and 7,833 um2 of macros, so the core is 181.1 x 138.8 um (25,128 um2) and the die 183.2 x 140.9 um. Runs 01 to 04 were made with an earlier outline that also counted 424 um2 of planned hold buffers (core 183.9 x 140.9 um), which left the floorplan at 54.4%.
 
 From west to east the core holds these bands.
 
@@ -209,7 +209,7 @@ Size
 
    * - Unit
      - Flops
-     - Cells synthesized (plan estimate)
+     - Cells synthesized (first estimate)
    * - force ingress and accumulate, both classes
      - 900
      - 7,500
@@ -231,7 +231,7 @@ Size
 
 Hold buffers at the 1,172 switching SRAM inputs (about five each) and for scan and the ports add about 9,000 cells as placed. ``KICK_LANES`` is the sizing parameter. Cells are counted at the first synthesis and after the first placement with hold repair, and the parameter is set to come nearest 50,000 cells as placed. The kick channel holds either lane count.
 
-The first synthesis (runs/, run 01) gave 57,673 cells with two lanes and 44,536 with one, and 62,900 and 49,257 instances after placement, before hold repair. A lane came out at about 13,000 cells, well above the plan's 10,000, because the multipliers and adders that meet 941 ps need carry-save trees and prefix adders. Two lanes would place at about 69,000 cells, one at about 55,000, so ``KICK_LANES`` is 1. The inner step then takes 1,024 cycles plus fill, and the throughput of the force streams is unchanged.
+The first synthesis (runs/, run 01) gave 57,673 cells with two lanes and 44,536 with one, and 62,900 and 49,257 instances after placement, before hold repair. A lane came out at about 13,000 cells, well above the estimate of 10,000 in the size table, because the multipliers and adders that meet 941 ps need carry-save trees and prefix adders. Two lanes would place at about 69,000 cells, one at about 55,000, so ``KICK_LANES`` is 1. The inner step then takes 1,024 cycles plus fill, and the throughput of the force streams is unchanged.
 
 Verification
 ------------
