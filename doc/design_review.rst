@@ -31,7 +31,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - a full cell and one arrival: the allocator overwrites slot 0 or waits forever
      - serious
      - the arrival stays in the buffer with its credit withheld, sticky overflow status, no write
-     - Murphi message model; bench run ``migration``
+     - Murphi message model; bench runs ``migration`` and ``exodus``
    * - DR5
      - a gated pipeline held closed through a synchronous reset keeps a stale valid write stage and writes a random word when the gate opens
      - serious
@@ -71,12 +71,12 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - east-west buses over the state SRAMs were budgeted on M5 to M7, but only M6 runs east-west there
      - minor
      - M6 budgeted at about 60% over each state SRAM; accumulator data routed above and below ``u_state_even``
-     - global-route congestion map of the first placement (runs/)
+     - global route of run 04: no overflow, M6 at 24% of its tracks
    * - DR13
      - the size table left out hold buffers at the SRAM inputs and for scan
      - minor
      - synthesized and as-placed counts; the lane rule uses the as-placed count
-     - runs/: cell counts at first synthesis and first placement
+     - run 01: cell counts at first synthesis and first placement
    * - DR14
      - R0 and MY alone left the south row's read pins 25 to 30 um from the pipeline
      - minor
