@@ -64,9 +64,9 @@ for edge in (db.DBox(die[0], die[1], die[2], die[1] + frame), db.DBox(die[0], di
     top.shapes(die_layer).insert(edge)
 
 placed = 0
-component = re.compile(r"^\s*- (\S+) (\S+)(?: \+ \w+)*? \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", re.M)
+component = re.compile(r"^\s*- (\S+) (\S+)(?: \+ (?:SOURCE|WEIGHT) \w+)* \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", re.M)
 for name, master, x, y, orient in component.findall(text):
-    if master not in sizes:
+    if master not in sizes or re.match(r"(DECAP|FILLER|TAPCELL)", master):
         continue
     cell_width, cell_height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
