@@ -99,7 +99,7 @@ bench:
 signoff:
 	rm -rf $(FLOW_WORK) $(VIEWS)
 	$(MAKE) views
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; exit $$status
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; $(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

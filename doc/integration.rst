@@ -52,3 +52,7 @@ Power
 -----
 
 For the static IR-drop check each SRAM is counted at its specified power (6 mW for the 256x256 state SRAM and 3 mW for the 128x64 register file). The specification allows 3% of drop per rail in all. The chip grid and the bumps take part of that, so the share left for the block is set by the chip floorplan and is not fixed here.
+
+The block is fed by flip-chip bumps landing on its M9 straps. The analysis assumes a bump every 50 um in x and y for each rail, with the VSS bumps 25 um off the VDD bumps in both directions and the first VDD bump at (18, 46.55) um from the die's lower-left corner. Each bump is a 16 um pad. A bump map that leaves a point of the core farther from its nearest bump of each rail than this one (about 35 um) needs the drop analysed again.
+
+The M8 and M9 straps are 2 um wide at a pitch of 6 um, alternating VDD and VSS, so the bumps can land almost anywhere. The sign-off analysis counts about 4 W/mm2 (run 04), so the drop is mostly in the lateral spreading on M7 to M9.

@@ -194,7 +194,7 @@ Both state SRAMs are centred vertically, leaving bands of about 27 um above and 
      - scan
      - 19
 
-Signals route on M1 to M7. The power grid uses the M1 and M2 rails, M5 and M6 straps over the logic and the macros, M7, and M8 and M9 straps that are the block's supply pins. The clock enters at the north centre. The SRAM clock pins hang on the register tree rather than a separate macro tree.
+Signals route on M1 to M7. The power grid uses the M1 and M2 rails, M5 and M6 straps over the logic and the macros, M7 at twice the stock density, and M8 and M9 straps, 2 um wide at a 6 um pitch, that are the block's supply pins. The bump map assumed for the IR-drop analysis is given in the integration notes (Power). The clock enters at the north centre. The SRAM clock pins hang on the register tree rather than a separate macro tree.
 
 Power
 -----

@@ -135,6 +135,23 @@ proc stitch {chain clock members} {
   utl::report [format "Scan stitch: chain %d on %s, %d flops" $chain $clock [llength $flops]]
 }
 
+# The chain's last flop drives scan_out. We end each chain on the reset flop nearest its end, so that
+# scan_out is known once reset has been held for a clock. An enable that wins over the reset (Yosys's
+# $_SDFFCE_) does not count, and the flop must sit on the free clock, since a gate may stay shut in reset.
+proc end_on_reset {members} {
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    set group [lindex $members $index 2]
+    if {[llength $group] != 1} continue
+    set flop [lindex $group 0]
+    set name [$flop getName]
+    set free [expr {[llength [[[$flop findITerm CLK] getNet] getBTerms]] > 0}]
+    if {$free && ([string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name])} {
+      return [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+    }
+  }
+  utl::error FLW 922 "Scan stitch: no flop with a synchronous reset to end a chain on"
+}
+
 proc by_x {a b} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
 proc by_y {a b} { return [expr {[lindex $a 1] - [lindex $b 1]}] }
 
@@ -148,12 +165,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set half [expr {[llength $strip] / 2}]
   set up [lsort -command by_y [lrange $strip 0 [expr {$half - 1}]]]
   set down [lreverse [lsort -command by_y [lrange $strip $half end]]]
-  stitch $chain clk [concat $up $down]
+  stitch $chain clk [end_on_reset [concat $up $down]]
 }
 
 # Ring chain 8
 set ring_units [lsort -command by_y [dict get $units ring_clk]]
-stitch 8 ring_clk $ring_units
+stitch 8 ring_clk [end_on_reset $ring_units]
 
 close $report
 
