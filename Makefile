@@ -48,7 +48,9 @@ final:
 # Hand-off views
 # Each Liberty view is written in a session of its own, since one session with both corners gives the
 # fast view the slow clock-to-output. flow/views.tcl reads the functional SDC without its driving cells.
-views: final
+# Once a final GDS exists, the views are written from that layout and `final` is skipped, because ORFS would
+# merge the GDS again on every call and redo any stage older than its sources. Run make final to rebuild it.
+views: $(if $(wildcard $(RESULTS)/6_final.gds),,final)
 	mkdir -p $(VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
 	  VIEWS_LIB=$(abspath $(VIEWS))/pamplonita_ss.lib VIEWS_LEF=$(abspath $(VIEWS))/pamplonita.lef

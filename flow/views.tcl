@@ -1,12 +1,13 @@
 # Liberty view of the final layout at the one corner in CORNERS, and the LEF abstract
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Constraints without driving cells
-# write_timing_model counts an input's driving cell, the clock's too, into every arc from it, which shows
-# hold at the chip level about 25 ps better than it is. The functional SDC is read here without them.
+# write_timing_model counts an input's driving cell, the clock's too, into every arc from it (35 ps on
+# clock-to-output at SS in run 04), which shows hold at the chip level better than it is. The SDC is read without them.
 set sdc_file [open $::env(PAMPLONITA_SDC)]
 set constraints [regsub -all -line {^set_driving_cell .*$} [read $sdc_file] ""]
 close $sdc_file
