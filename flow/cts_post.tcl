@@ -117,34 +117,49 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
 }
 
-# SRAM clock pins onto the nearest register leaf
-set leaves {}
-foreach net $nets {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $net
-      break
-    }
-  }
-}
+# SRAM clock pins, each behind a buffer of its own
+# Hung straight on a register leaf, a register file's clock pin (25 fF) got a 220 ps slew and a clock about
+# 90 ps after its registers, which the read path into the sum register could not afford (run 05, global
+# route). Each pin gets a buffer beside it. The register files are clocked 30 ps ahead of the ungated
+# registers, since their write side had about 190 ps to spare, and the state SRAMs on the registers' mean.
+# The buffer and its input wire take longer than the estimate, so each is hung twice, the second time
+# with the first error taken off its target.
+set sram_buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set sram_buffers {}
+set index 0
 foreach iterm $::sram_clock_pins {
+  set macro [$iterm getInst]
+  set lead [expr {[[$macro getMaster] getName] eq "fakeregfile_128x64" ? 30 : 0}]
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
   lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign [[driver $leaf] getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $buffer $iterm [expr {$register_mean - $lead}]]
+  incr index
 }
-utl::report "Clock tree: [llength $::sram_clock_pins] SRAM clock pins put on register leaves"
-
 detailed_placement
+foreach entry $sram_buffers {
+  lassign $entry buffer iterm target
+  hang [$buffer findITerm A] [expr {$target - 25.0}] $nets
+}
 update_clock_timing
+foreach entry $sram_buffers {
+  lassign $entry buffer iterm target
+  set error [expr {[get_property [get_pins [pin_name $iterm]] arrival_max_rise] - $target}]
+  [$buffer findITerm A] disconnect
+  hang [$buffer findITerm A] [expr {$target - 25.0 - $error}] $nets
+}
+update_clock_timing
+foreach entry $sram_buffers {
+  lassign $entry buffer iterm target
+  set pin [get_pins [pin_name $iterm]]
+  utl::report [format "Clock tree: %s at %.0f ps for %.0f, slew %.0f ps" [pin_name $iterm] \
+    [get_property $pin arrival_max_rise] $target [get_property $pin slew_max]]
+}
 
 # Timing repair
 # Port budgets count from the tree's mean arrival, so repair follows the last reading of the SDC above.
