@@ -10,7 +10,7 @@ module reset_x_check_tb;
   localparam int CORE_SETTLE_CYCLES = 8;
   localparam int RING_SETTLE_CYCLES = 4;
   localparam int CHECK_CYCLES = 400;
-  localparam int OUTPUTS = 8;
+  localparam int OUTPUTS = 9;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -78,8 +78,10 @@ module reset_x_check_tb;
   end
 
   // Each domain is checked from the point at which its reset has acted
+  // scan_out[8] ends the ring_clk chain, so it is checked with the ring domain
   string names [OUTPUTS] = '{"fast_tready", "slow_tready", "pos_tvalid", "pos_tlast",
-                             "mig_out_valid", "mig_in_credit", "scan_out", "ring_out_valid"};
+                             "mig_out_valid", "mig_in_credit", "scan_out[7:0]", "ring_out_valid",
+                             "scan_out[8]"};
   int unknown_count [OUTPUTS];
   real first_unknown_ns [OUTPUTS];
   int core_samples = 0;
@@ -121,7 +123,7 @@ module reset_x_check_tb;
       sample(3, {8'd0, pos_tlast});
       sample(4, {8'd0, mig_out_valid});
       sample(5, {8'd0, mig_in_credit});
-      sample(6, scan_out);
+      sample(6, {1'b0, scan_out[7:0]});
     end
   end
 
@@ -129,6 +131,7 @@ module reset_x_check_tb;
     if (ring_checking && !done) begin
       ring_samples++;
       sample(7, {8'd0, ring_out_valid});
+      sample(8, {8'd0, scan_out[8]});
     end
   end
 
