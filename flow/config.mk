@@ -77,6 +77,11 @@ export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # extraction and for the chip level.
 export HOLD_SLACK_MARGIN = 15
 
+# Setup is repaired with 10 ps to spare and slew with 20%, since in run 06 the extracted wires left two
+# setup endpoints at -12.6 ps and 17 pins over the 320 ps slew limit after a repair to 0 ps and 0%.
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
