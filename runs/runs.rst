@@ -69,3 +69,21 @@ Each run that decided something, with its record in this folder. Slack is at the
      - 0
      - 7,406
      - 58,048
+   * - 05, clean make signoff (sign-off figures)
+     - GDS and a whole sign-off
+     - -33.2
+     - -403
+     - -16.6
+     - 0
+     - 0
+     - 7,473
+     - 56,488
+   * - 06, clean make signoff (sign-off figures)
+     - GDS and a whole sign-off
+     - -12.6
+     - -13.3
+     - +1.8
+     - 0
+     - 0
+     - 7,401
+     - 55,493
