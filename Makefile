@@ -118,8 +118,10 @@ check-reset-x-netlist:
 check-scan:
 	scripts/scan_shift_check $(RESULTS)/6_final.v
 
+# Clock slew, skew and insertion in both modes, from their SDCs
 check-physical:
-	scripts/physical_targets $(RESULTS)/2_floorplan.odb $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
+	PHYSICAL_SDC="func=flow/constraints/pamplonita_func.sdc shift=flow/constraints/pamplonita_shift.sdc" \
+	  scripts/physical_targets $(RESULTS)/2_floorplan.odb $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
 
 selftest-scripts:
 	scripts/reset_x_check selftest
