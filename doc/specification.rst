@@ -266,3 +266,8 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 ``make model`` runs two Murphi models with rumur, and ``make -C formal selftest`` shows each of them failing on five planted faults. The message model (``formal/link.m``) has both link ends, two slots per bank, five atoms, our four-flit buffer and a two-flit interface buffer, zero link latency, end markers, the release after pass B, slot allocation, ``LOAD``, ``UNLOAD``, the overflow stop and a reset of both ends with up to two cycles of skew. It checks that every atom is in exactly one place, that credits balance, that markers and ``pos_tlast`` come in order, that no flit or credit reaches an end in reset, and that the only stop is the overflow stop (398,000 states, 9 s). The pipeline model (``formal/pipeline.m``) follows both accumulate pipelines cycle by cycle with their bypasses, the stray check, the passes' read and clear, and the migration units' reads and writes, over one slot per bank (4.3 million states, 92 s). It keeps sums modulo 3, because modulo 4 took 285 s, and it leaves out deadlock, lane stalls and the full cell, which the message model covers. Neither model has more than one reset after power-on, a one-sided reset or a link latency above zero.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stood for run 05, the first ``make signoff`` from a clean checkout (runs/, run 05). From then on, a change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, and the change and its reason are recorded in runs/. The outline is fixed with it at 183.924 x 141.480 um, and two goals of the sign-off configuration hold it there. The flow, the constraints and the placement inside the outline may still change, and ``make signoff`` rebuilds the block from them.
