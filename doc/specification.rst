@@ -199,7 +199,7 @@ Signals route on M1 to M7. The power grid uses the M1 and M2 rails, M5 and M6 st
 Power
 -----
 
-For the static IR-drop check each 256x256 SRAM is counted at 6 mW and each 128x64 register file at 3 mW, 36 mW for the ten macros, on top of the standard cells' power from the workload. The drop must stay within 3% per rail. The sign-off analysis adds these figures to the power that the macros' Liberty views already give (about 3 mW for a state SRAM and 5.9 mW for a register file at the workload's activity), so it counts 88.8 mW for the macros and 104 mW in all (run 06). The grid is sized to meet 3% under that count. With the macros at the specified figures alone, the same grid drops 1.5% (runs/, run 05).
+For the static IR-drop check each 256x256 SRAM is counted at 6 mW and each 128x64 register file at 3 mW, 36 mW for the ten macros, on top of the standard cells' power from the workload. The drop must stay within 3% per rail. The sign-off analysis adds these figures to the power that the macros' Liberty views already give (about 3 mW for a state SRAM and 5.9 mW for a register file at the workload's activity), so it counts 88.8 mW for the macros and 104 mW in all (run 06). The grid is sized to meet 3% under that count. With the macros at the specified figures alone, the same grid dropped 1.5% on VDD, on the layout of run 04 (runs/, runs 05 and 06).
 
 Size
 ----

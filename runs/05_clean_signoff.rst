@@ -24,7 +24,7 @@ Run 04's grid (1.6 um straps on M8 and M9 at a 21.6 um pitch, one feed point a b
    * - M8 and M9 2 um at 6 um, M7 at 5.4 um
      - 2.6%
 
-With the register files counted at the specification's 3 mW alone, the last grid drops 1.5%. Sign-off adds ``macro_mw`` to the power that the macros' Liberty already gives (5.85 mW a register file at this activity), so it counts 8.85 mW for each and 88.8 mW for the ten macros. The routed block then gives 2.54% and 2.39% (run 05), and 2.81% and 2.39% (run 06), against 3%. The margin is small, and it sits at the four fast register files in the north-west corner.
+With every SRAM counted at the specification's figure alone (6 mW and 3 mW), the last grid drops 1.5% on VDD. Sign-off adds ``macro_mw`` to the power that the macros' Liberty already gives (5.85 mW a register file at this activity), so it counts 8.85 mW for each and 88.8 mW for the ten macros. The routed block then gives 2.54% and 2.39% (run 05), and 2.81% and 2.39% (run 06), against 3%. The margin is small, and it sits at the four fast register files in the north-west corner.
 
 Register file clocks
 --------------------
