@@ -13,7 +13,9 @@ NUM_CORES ?= 8
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 FLOW_WORK = $(abspath $(FLOW_BUILD))
-RESULTS = $(FLOW_WORK)/results/asap7/pamplonita/base
+# RESULTS_VARIANT = eco points the checks and views at the ECO's layout
+RESULTS_VARIANT ?= base
+RESULTS = $(FLOW_WORK)/results/asap7/pamplonita/$(RESULTS_VARIANT)
 ORFS = mkdir -p $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_WORK) \
   -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/stages.mk \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
@@ -24,7 +26,7 @@ SIGNOFF_CONFIG = signoff/pamplonita.toml
 # Scripts that make signoff runs after the sign-off command, each from the project's root
 SIGNOFF_SCRIPTS = check-reset-x-netlist check-scan check-physical
 
-.PHONY: synth floorplan place cts route final views ci-place early floorplan-check floorplan-check-selftest model bench signoff clean-flow
+.PHONY: synth floorplan place cts route final views eco ci-place early floorplan-check floorplan-check-selftest model bench signoff clean-flow
 
 # Flow stages
 synth:
@@ -60,6 +62,29 @@ views: $(if $(wildcard $(RESULTS)/6_final.gds),,final)
 	cp $(RESULTS)/6_final.v $(VIEWS)/pamplonita.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/pamplonita.spef
 	cp flow/constraints/pamplonita_func.sdc flow/constraints/pamplonita_shift.sdc $(VIEWS)/
+
+# Timing ECO on the routed block
+# Threshold-voltage swaps against the last sign-off run's misses, timed from its parasitics and effective
+# constraints, one corner a session: setup at SS, hold at FF, and setup again. The result is the flow
+# variant eco, with its own final report, netlist, SPEF and GDS.
+ECO_BASE = $(FLOW_WORK)/results/asap7/pamplonita/base
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/pamplonita/eco
+ECO_SIGNOFF ?= build/signoff/pamplonita
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_BASE)/1_2_yosys.v $(ECO_BASE)/2_floorplan.odb $(ECO_BASE)/scan_chains.txt $(ECO_RESULTS)/
+	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_1_setup CORNERS=slow ECO_STEP=setup \
+	  ECO_IN=$(ECO_BASE)/6_final.odb ECO_OUT=$(ECO_RESULTS)/eco_1_setup.odb \
+	  ECO_SPEF=$(abspath $(ECO_SIGNOFF))/parasitics/SS.spef ECO_SDC=$(abspath $(ECO_SIGNOFF))/timing/func/SS/effective.sdc
+	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_2_hold CORNERS=fast ECO_STEP=hold \
+	  ECO_IN=$(ECO_RESULTS)/eco_1_setup.odb ECO_OUT=$(ECO_RESULTS)/eco_2_hold.odb \
+	  ECO_SPEF=$(abspath $(ECO_SIGNOFF))/parasitics/FF.spef ECO_SDC=$(abspath $(ECO_SIGNOFF))/timing/func/FF/effective.sdc
+	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_3_setup CORNERS=slow ECO_STEP=setup \
+	  ECO_IN=$(ECO_RESULTS)/eco_2_hold.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SPEF=$(abspath $(ECO_SIGNOFF))/parasitics/SS.spef ECO_SDC=$(abspath $(ECO_SIGNOFF))/timing/func/SS/effective.sdc
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Continuous integration
 # The placement stage ends in flow/place_checks.tcl, which stops the flow on an unconstrained endpoint,
