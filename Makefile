@@ -54,9 +54,9 @@ final:
 # merge the GDS again on every call and redo any stage older than its sources. Run make final to rebuild it.
 views: $(if $(wildcard $(RESULTS)/6_final.gds),,final)
 	mkdir -p $(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
+	$(ORFS) FLOW_VARIANT=$(RESULTS_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
 	  VIEWS_LIB=$(abspath $(VIEWS))/pamplonita_ss.lib VIEWS_LEF=$(abspath $(VIEWS))/pamplonita.lef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast \
+	$(ORFS) FLOW_VARIANT=$(RESULTS_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast \
 	  VIEWS_LIB=$(abspath $(VIEWS))/pamplonita_ff.lib VIEWS_LEF=$(abspath $(VIEWS))/pamplonita.lef
 	cp $(RESULTS)/6_final.gds $(VIEWS)/pamplonita.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/pamplonita.v

@@ -87,3 +87,21 @@ Each run that decided something, with its record in this folder. Slack is at the
      - 0
      - 7,401
      - 55,493
+   * - 07, clean make signoff with repair margins (sign-off figures)
+     - GDS and a whole sign-off
+     - -6.6
+     - -15.4
+     - -1.6
+     - 0
+     - 0
+     - 7,469
+     - 56,390
+   * - 07 after make eco (sign-off figures)
+     - GDS and a whole sign-off
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 7,469
+     - 56,390
