@@ -27,15 +27,15 @@ The margins did what they were meant to. The slew repair at global route buffere
    * - port register skew (limit 47.05 ps)
      - 50.0 ps at FF
      - 46.7 ps
-     - see the record below
+     - 46.7 ps
    * - register clock-pin slew at TT (limit 60 ps)
      - 32.1 ps
      - 47.2 ps
-     - see below
+     - 47.2 ps
    * - IR drop, VDD and VSS
      - 2.81%, 2.39%
      - 2.82%, 2.39%
-     - 2.32% (VDD, flow report)
+     - 2.82%, 2.39%
    * - cells placed, cell area
      - 55,493, 7,401 um2
      - 56,390, 7,469 um2
@@ -51,4 +51,10 @@ The ECO
 
 ``make eco`` (flow/eco.tcl) swaps threshold voltages on the routed database, so no wire moves. Each session times one corner from sign-off's own parasitics and effective constraints: setup at SS, hold at FF, then setup again. On run 07 it made 45 cells of the four failing input paths SLVT (the input buffers, the hold buffers behind them and the capturing flops) and three launching flops RVT, and then wrote the final report, netlist, SPEF and GDS of the flow variant ``eco``. Its own timing read +0.9 ps of setup and +0.1 ps of hold. The first try left one hold path at -0.2 ps, because its only buffer was already RVT; the script now slows every cell ahead of the capturing flop.
 
-The ECO's layout was then judged by ``signoff run signoff/pamplonita.toml -D variant=eco``. The result is given in the README and below.
+The ECO's layout was then judged by ``signoff run signoff/pamplonita.toml -D variant=eco``. The first run failed only on the pending rows of run 06, which had nothing left to fail on. With the pending list empty, the second run ended::
+
+    SIGNOFF PASS pamplonita: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +0.9 ps at SS, hold +0.1 ps at FF, port-register skew 46.7 ps (bar 47.05), register clock-pin slew 47.2 ps at TT, and the IR drop 2.82% and 2.39%. The run recorded its figures in runs/signoff.csv. ``scan_shift_check``, ``reset_x_check netlist`` and ``physical_targets`` passed on the same layout (``RESULTS_VARIANT=eco``).
+
+Not done: ``make signoff`` does not run the ECO, so no single command has yet rebuilt the signed-off layout from a clean checkout. The margins left by the swaps are below 1 ps, and the chip's flat timing can read hold a few ps worse than the block alone.
