@@ -38,6 +38,8 @@ Clocks and resets
 
 ``clk`` and ``ring_clk`` are asynchronous to each other. Every crossing inside the block is synchronised, and the constraints bound each one by a maximum delay. At the chip level, the core clock of the 24 copies and of the neighbouring force pipelines and network interfaces should come from one tree, since the port budgets of 376 ps and 518 ps assume registers on both sides clocked from the same edge.
 
+The signed-off layout (runs/, run 07 after the ECO) has +0.9 ps of setup at SS and +0.1 ps of hold at FF, so the chip's first flat timing run should be read for hold at the block's ports and along its scan chains before the block's timing views are trusted.
+
 ``rst_n`` is shared with the network interface at both ends of each migration link. Both ends must reset together, and the interface must wait at least 16 cycles after its own reset ends before it grants its first credit. ``ring_rst_n`` is shared by every node of the ring and by the ring master.
 
 Neighbour rules
