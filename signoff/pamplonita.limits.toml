@@ -80,3 +80,8 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_force_stall_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 56% starting utilisation, 1.3:1 wide (183.924 x 141.480 um)
+[[goal]]
+figure = "die_area_um2"
+max = 26022
