@@ -10,6 +10,11 @@ create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
+# Clock transition
+# Every pin of both trees, buffers and gates included, at twice sign-off's 60 ps at register clock pins.
+# Slower edges came from long wires into leaf buffers, whose delay does not scale with the cells between corners.
+set_max_transition -clock_path 120 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
