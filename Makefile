@@ -9,13 +9,17 @@ VIEWS ?= build/views
 NUM_CORES ?= 8
 
 # The platform overwrites DONT_USE_CELLS in a design configuration, so it is given on make's command line.
-# DFFHQx4 has no scan twin; the rest is the platform's own list.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# It is the platform's own list with the HB delay cells freed for hold repair, where one HB cell stands in
+# for two or three BUFx2, and with DFFHQx4, which has no scan twin.
+XP_CELLS := A2O1A1*xp* AOI*xp* HAxp5 INVxp* MAJIxp5 NAND*xp* NOR*xp* O2A1O1I*xp* OAI*xp* XNOR2xp5 XOR2xp5
+DONT_USE_CELLS := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(XP_CELLS)) SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 FLOW_WORK = $(abspath $(FLOW_BUILD))
-# RESULTS_VARIANT = eco points the checks and views at the ECO's layout
-RESULTS_VARIANT ?= base
+# The flow routes the block as variant base, and the timing ECO writes the final layout as variant eco.
+# The views and the checks read the final layout unless told otherwise.
+RESULTS_VARIANT ?= eco
 RESULTS = $(FLOW_WORK)/results/asap7/pamplonita/$(RESULTS_VARIANT)
+ROUTED = $(FLOW_WORK)/results/asap7/pamplonita/base
 ORFS = mkdir -p $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_WORK) \
   -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/stages.mk \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
@@ -26,7 +30,7 @@ SIGNOFF_CONFIG = signoff/pamplonita.toml
 # Scripts that make signoff runs after the sign-off command, each from the project's root
 SIGNOFF_SCRIPTS = check-reset-x-netlist check-scan check-physical
 
-.PHONY: synth floorplan place cts route final views eco ci-place early floorplan-check floorplan-check-selftest model bench signoff clean-flow
+.PHONY: synth floorplan place cts route final views routed-timing eco ci-place early floorplan-check floorplan-check-selftest model bench signoff clean-flow
 
 # Flow stages
 synth:
@@ -50,9 +54,10 @@ final:
 # Hand-off views
 # Each Liberty view is written in a session of its own, since one session with both corners gives the
 # fast view the slow clock-to-output. flow/views.tcl reads the functional SDC without its driving cells.
-# Once a final GDS exists, the views are written from that layout and `final` is skipped, because ORFS would
-# merge the GDS again on every call and redo any stage older than its sources. Run make final to rebuild it.
-views: $(if $(wildcard $(RESULTS)/6_final.gds),,final)
+# They are written from the final layout that make signoff builds, through ORFS's run target, because its
+# stage targets would merge the GDS again and redo any stage older than its sources.
+views:
+	test -s $(RESULTS)/6_final.gds || { echo "views: no final layout in $(RESULTS); make signoff builds it"; exit 1; }
 	mkdir -p $(VIEWS)
 	$(ORFS) FLOW_VARIANT=$(RESULTS_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
 	  VIEWS_LIB=$(abspath $(VIEWS))/pamplonita_ss.lib VIEWS_LEF=$(abspath $(VIEWS))/pamplonita.lef
@@ -63,27 +68,40 @@ views: $(if $(wildcard $(RESULTS)/6_final.gds),,final)
 	cp $(RESULTS)/6_final.spef $(VIEWS)/pamplonita.spef
 	cp flow/constraints/pamplonita_func.sdc flow/constraints/pamplonita_shift.sdc $(VIEWS)/
 
+# Timing of the routed block
+# Sign-off's timing group on the routed layout gives the ECO its extraction and effective constraints.
+# Its verdict is not read here, but the files must be there.
+ROUTED_SIGNOFF ?= build/signoff/routed
+routed-timing:
+	signoff run $(SIGNOFF_CONFIG) -D variant=base --only timing -j $(NUM_CORES) --out $(ROUTED_SIGNOFF) || true
+	for file in parasitics/SS.spef parasitics/FF.spef timing/func/SS/effective.sdc timing/func/FF/effective.sdc \
+	    timing/shift/FF/effective.sdc; do \
+	  test -s $(ROUTED_SIGNOFF)/$$file || { echo "routed-timing: $(ROUTED_SIGNOFF)/$$file is missing"; exit 1; }; \
+	done
+
 # Timing ECO on the routed block
-# Threshold-voltage swaps against the last sign-off run's misses, timed from its parasitics and effective
-# constraints, one corner a session: setup at SS, hold at FF, and setup again. The result is the flow
-# variant eco, with its own final report, netlist, SPEF and GDS.
-ECO_BASE = $(FLOW_WORK)/results/asap7/pamplonita/base
+# Threshold-voltage swaps against the routed block's misses, timed from sign-off's parasitics and effective
+# constraints, one corner a session: setup at SS, hold at FF in both modes, and setup again. The result is
+# the flow variant eco, with its own final report, netlist, SPEF and GDS.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/pamplonita/eco
-ECO_SIGNOFF ?= build/signoff/pamplonita
+ECO_TIMING = $(abspath $(ROUTED_SIGNOFF))
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 eco:
 	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_BASE)/1_2_yosys.v $(ECO_BASE)/2_floorplan.odb $(ECO_BASE)/scan_chains.txt $(ECO_RESULTS)/
+	cp $(ROUTED)/1_2_yosys.v $(ROUTED)/2_floorplan.odb $(ROUTED)/scan_chains.txt $(ECO_RESULTS)/
 	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_1_setup CORNERS=slow ECO_STEP=setup \
-	  ECO_IN=$(ECO_BASE)/6_final.odb ECO_OUT=$(ECO_RESULTS)/eco_1_setup.odb \
-	  ECO_SPEF=$(abspath $(ECO_SIGNOFF))/parasitics/SS.spef ECO_SDC=$(abspath $(ECO_SIGNOFF))/timing/func/SS/effective.sdc
+	  ECO_IN=$(ROUTED)/6_final.odb ECO_OUT=$(ECO_RESULTS)/eco_1_setup.odb \
+	  ECO_SPEF=$(ECO_TIMING)/parasitics/SS.spef ECO_SDC=$(ECO_TIMING)/timing/func/SS/effective.sdc
 	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_2_hold CORNERS=fast ECO_STEP=hold \
 	  ECO_IN=$(ECO_RESULTS)/eco_1_setup.odb ECO_OUT=$(ECO_RESULTS)/eco_2_hold.odb \
-	  ECO_SPEF=$(abspath $(ECO_SIGNOFF))/parasitics/FF.spef ECO_SDC=$(abspath $(ECO_SIGNOFF))/timing/func/FF/effective.sdc
-	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_3_setup CORNERS=slow ECO_STEP=setup \
-	  ECO_IN=$(ECO_RESULTS)/eco_2_hold.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
-	  ECO_SPEF=$(abspath $(ECO_SIGNOFF))/parasitics/SS.spef ECO_SDC=$(abspath $(ECO_SIGNOFF))/timing/func/SS/effective.sdc
-	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	  ECO_SPEF=$(ECO_TIMING)/parasitics/FF.spef ECO_SDC=$(ECO_TIMING)/timing/func/FF/effective.sdc
+	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_3_hold_shift CORNERS=fast ECO_STEP=hold \
+	  ECO_IN=$(ECO_RESULTS)/eco_2_hold.odb ECO_OUT=$(ECO_RESULTS)/eco_3_hold_shift.odb \
+	  ECO_SPEF=$(ECO_TIMING)/parasitics/FF.spef ECO_SDC=$(ECO_TIMING)/timing/shift/FF/effective.sdc
+	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_4_setup CORNERS=slow ECO_STEP=setup \
+	  ECO_IN=$(ECO_RESULTS)/eco_3_hold_shift.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SPEF=$(ECO_TIMING)/parasitics/SS.spef ECO_SDC=$(ECO_TIMING)/timing/func/SS/effective.sdc
+	cp $(ROUTED)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Continuous integration
@@ -94,19 +112,19 @@ ci-place:
 	$(ORFS) place
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/results/asap7/pamplonita/base/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(ROUTED)/3_place.odb
 
 floorplan-check:
-	ODB=$(RESULTS)/3_place.odb CONFIG=flow/config.mk CHAINS=$(RESULTS)/scan_chains.txt \
+	ODB=$(ROUTED)/3_place.odb CONFIG=flow/config.mk CHAINS=$(ROUTED)/scan_chains.txt \
 	  openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
 # A copy of the placed database with one macro turned by 90 degrees and one pin moved to the wrong edge.
 # The check must fail on it, for both.
 floorplan-check-selftest:
 	mkdir -p $(FLOW_BUILD)/selftest
-	ODB=$(RESULTS)/3_place.odb SPOILED=$(FLOW_BUILD)/selftest/spoiled.odb \
+	ODB=$(ROUTED)/3_place.odb SPOILED=$(FLOW_BUILD)/selftest/spoiled.odb \
 	  openroad -no_init -exit -threads 1 scripts/spoil_floorplan.tcl > $(FLOW_BUILD)/selftest/spoil.log 2>&1
-	if ODB=$(FLOW_BUILD)/selftest/spoiled.odb CONFIG=flow/config.mk CHAINS=$(RESULTS)/scan_chains.txt \
+	if ODB=$(FLOW_BUILD)/selftest/spoiled.odb CONFIG=flow/config.mk CHAINS=$(ROUTED)/scan_chains.txt \
 	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > $(FLOW_BUILD)/selftest/check.log 2>&1; then \
 	  cat $(FLOW_BUILD)/selftest/check.log; echo "the floorplan check passed a spoiled database"; exit 1; \
 	fi
@@ -123,8 +141,13 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # Full sign-off from a clean build
+# The flow routes the block, sign-off's timing group times it, the ECO mends what is left, and the ECO's
+# layout is the one that the views, the whole sign-off run and the project's scripts judge.
 signoff:
-	rm -rf $(FLOW_WORK) $(VIEWS)
+	rm -rf $(FLOW_WORK) $(VIEWS) $(ROUTED_SIGNOFF)
+	$(MAKE) final
+	$(MAKE) routed-timing
+	$(MAKE) eco
 	$(MAKE) views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; $(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; exit $$status
 

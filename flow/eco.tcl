@@ -40,11 +40,14 @@ proc swap {cell master why} {
   return 1
 }
 
+# Hold is mended to a few picoseconds above zero, since flat timing at the chip level read hold inside a
+# block 4 to 6 ps worse than the block alone.
 set step $::env(ECO_STEP)
+set margin [expr {$step eq "hold" ? 0.005 : 0.0}]
 for {set round 1} {$round <= 5} {incr round} {
   set swaps 0
   if {$step eq "setup"} {
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
       foreach cell [path_cells $path_end] {
         set master [get_property [get_cells $cell] ref_name]
         if {[string match fake* $master] || [string match ICG* $master]} continue
@@ -52,7 +55,7 @@ for {set round 1} {$round <= 5} {incr round} {
       }
     }
   } else {
-    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
       foreach cell [lrange [path_cells $path_end] 0 end-1] {
         set master [get_property [get_cells $cell] ref_name]
         incr swaps [swap $cell [twin $master R] "hold [format %.1f [expr {1000 * [get_property $path_end slack]}]] ps"]
