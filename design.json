@@ -67,7 +67,9 @@
       "+test=reset_random +seed=2",
       "+test=corners",
       "+test=ring",
-      "+test=exodus"
+      "+test=exodus",
+      "+test=reset_ports",
+      "+test=collisions"
     ]
   },
   "spec": "doc/specification.rst",

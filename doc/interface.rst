@@ -360,6 +360,8 @@ A node answers a read or write for its number with status 2 while the core is in
 * A write is answered 1. The core applies it within 16 ``ring_clk`` cycles.
 * A read is answered 1, with the register's value in the data word, when the node holds a value fetched for that address. The held value is then dropped. Otherwise the node starts fetching the address and answers 2, and the host repeats the read.
 
+A write reaches its register on the third ``clk`` edge after the ``ring_clk`` edge that samples its data word, and a fetch takes the register's value on the third ``clk`` edge after the edge that samples the read's header. The crossing is a two-flop synchroniser, so in silicon either can come one ``clk`` edge later when the two edges nearly coincide. A testbench that relies on these edges should keep its ``ring_clk`` edges at least 50 ps away from the ``clk`` edges.
+
 Registers
 ---------
 
@@ -395,7 +397,7 @@ Registers are 16 bits and sit in the core domain. Read-write registers reset to 
    * - 0x05
      - ``STRAY_COUNT``
      - read, any write clears
-     - discarded packets, saturating
+     - discarded packets, saturating, each counted on the third ``clk`` edge after the edge that accepts it
    * - 0x06
      - ``ATOM_COUNT``
      - read
@@ -420,6 +422,8 @@ Resets
 
 ``rst_n`` resets the core domain. The cell is then empty, every accumulator word is cleared by a 128-cycle sweep that follows the reset, the credit counts are zero and the registers hold zero. Atoms in the cell or on either link are lost, so the network interface, which shares ``rst_n``, must reset at the same time. A reset of one end alone is outside this specification. The reset is synchronised by two flops, so the block sees it two or three ``clk`` cycles after ``rst_n`` falls and leaves it two or three cycles after ``rst_n`` rises. From then on, and through the sweep, no force, position or migration port accepts or grants anything, and a ring access to the node is answered not ready. A beat accepted in the cycles before the reset is seen is lost with the rest of the cell.
 
+A core reset also drops any read value that the ring node holds, so no read after the reset returns a value from before it. An atom or credit that reaches the block in the first cycles after ``rst_n`` rises, before the block has left reset, is ignored.
+
 ``ring_rst_n`` resets the ring node, which loses its number and any access in flight. A write answered done before the reset may be lost. The core domain and its registers are not changed.
 
 .. list-table::
@@ -440,23 +444,37 @@ Both may be asserted together or alone, at any time. After either ends, the firs
 Where requests meet
 -------------------
 
+The table gives the outcome wherever two requests can meet on one slot, register or link in one cycle, or says that the order is free.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
+   * - same slot on one stream one, two or three cycles apart
+     - each added, one per cycle, and no packet waits
    * - same slot on both force streams in one cycle
      - both added, each to its own class
-   * - same slot on one stream in consecutive cycles
-     - each added, one per cycle
+   * - packet of a class while the pass that reads that class runs
+     - they never meet, because the class's ``tready`` stays low from its ``tlast`` beat until the pass has read and cleared every slot. A packet offered in that time waits and is added to the next step's sum.
+   * - slow packet during a KD pass, to a slot that the pass kicks
+     - added to the slow sum, which a KD pass neither reads nor clears
    * - packet to a free or leaving slot
      - discarded and counted
    * - packet to a slot that an arrival takes
      - discarded if accepted before the cycle of the arrival's write, added otherwise
-   * - arrival and leaving atom in one bank
-     - every leaving atom is read before any arrival is placed
+   * - arrival and leaving atom on one slot at one boundary
+     - every leaving atom is read, and its slot freed, before any arrival is placed. An arrival can take the slot of an atom that left at the same boundary, and never overwrites one that is leaving.
    * - several arrivals
      - placed in order of arrival by the slot rule above
+   * - credit on ``mig_out_credit`` two cycles before a flit appears on ``mig_out_valid`` (the block registers both, so it counts the credit in the cycle in which it spends another on that flit)
+     - both take effect, so the count neither loses nor gains a credit
+   * - flit on ``mig_in_valid`` in the cycle in which the block grants a credit
+     - both take effect
+   * - write of one to ``STATUS.overflow`` while an arrival waits for a slot
+     - the bit stays set, because the block sets it again in every cycle while the arrival waits and the set wins over the clear
+   * - write to ``STRAY_COUNT`` on the ``clk`` edge on which a discarded packet is counted
+     - the packet is kept, because the write clears only what was counted before that edge
    * - ring access during a pass
      - reads served, configuration writes dropped
    * - ring write and read of one register by the core

@@ -139,6 +139,13 @@ Both resets are synchronised in their own domain and used synchronously, since t
 
 The modes are ``func`` and ``shift``. Scan uses muxed-D scan flops, swapped in and stitched by location after placement: eight chains on ``clk`` and one on ``ring_clk``, none ending on a synchroniser's first stage. Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``.
 
+Clock tree
+~~~~~~~~~~
+
+The tool builds one tree for each clock net: ``clk``, ``ring_clk`` and the output of every clock gate. The gates are then hung on the ``clk`` tree where their registers land on the mean arrival of the ungated registers, and each SRAM clock pin gets a buffer of its own beside it, hung the same way (the register files 30 ps early, for their read path into the sum register).
+
+Every pin of both trees, buffers and gates included, is held to a transition of 120 ps in both modes by ``set_max_transition -clock_path``. That is twice sign-off's 60 ps at register clock pins. A slower edge comes from a long wire into a leaf buffer, and such a wire delays its leaf by the same time at both corners while the cells are about 40% faster at FF, so the leaf's registers are late against the mean at one corner and early at the other. With the tool's default leaf clusters of 50 um, run 07 had leaf buffers up to 80 um from their driver, 213 ps edges at SS and 67 ps of wire ahead of one leaf. Its port registers on that leaf needed about 85 ps of hold delay at FF, which cost the migration inputs their setup at SS. The tree is now built with leaf clusters of at most 30 um and a buffer every 40 um. ``make check-physical`` reads the transition at every pin of the tree at each corner and mode, and fails above the limit.
+
 Timing budgets
 --------------
 
@@ -244,23 +251,27 @@ The reference model (``model/pamplonita_model.py``) is written from the interfac
    * - Run
      - Covers
    * - ``workload``
-     - 420 atoms, back-to-back runs at k = 1 (N = 3), 2, 4 and 8 (N = 2) with migration at every boundary, same-slot runs one to three cycles apart, sums that wrap, null beats; the slow-kick scaling check (k = 4 against k = 1); the stall and step-time figures
+     - 420 atoms, back-to-back runs at k = 1 (N = 3), 2, 4 and 8 (N = 2) with migration at every boundary, same-slot runs one to three cycles apart, sums that wrap, null beats; the slow-kick scaling check (k = 4 against k = 1); the stall and step-time figures. Fails unless same-slot packets one, two and three cycles apart on each stream, one slot on both streams in one cycle, an arrival into a slot vacated at the same boundary and a flit arriving as a credit is granted were each seen.
    * - ``backpressure``
-     - ``pos_tready`` withheld for whole B and KD passes while next-step packets are offered, and 60% random ``pos_tready``
+     - ``pos_tready`` withheld for whole B and KD passes while next-step packets are offered, and 60% random ``pos_tready``. Fails unless fast packets waited for the pass that reads them, slow packets were taken during a KD pass and an arrival took a slot vacated at the same boundary.
    * - ``migration``
-     - full-cell overflow with the credit withheld, a nearly full cell, credit exhaustion, early arrivals, leaving and arriving atoms in one bank, stray packets to free and leaving slots followed by arrivals into them
+     - full-cell overflow with the credit withheld, a write of one to ``STATUS.overflow`` that must leave it set, a nearly full cell, credit exhaustion, early arrivals, leaving and arriving atoms in one bank, stray packets to free and leaving slots followed by arrivals into them. Fails unless the same three collisions as in ``backpressure`` were seen.
    * - ``exodus``
-     - half the cell and then the whole cell leaving, with an interface that grants 300 credits and returns them only when its buffer is full
+     - half the cell and then the whole cell leaving, with an interface that grants 300 credits and returns them only when its buffer is full. Fails unless a credit was counted in the cycle in which another was spent.
    * - ``reset_traffic``
-     - ``rst_n`` alone in mid-migration with the interface released first, ``ring_rst_n`` alone in mid-access, accesses in the first cycle after each reset
+     - ``rst_n`` alone in mid-migration with the interface released first and a read value held in the ring node, then in the first cycle after ``rst_n`` rises an atom and a credit from the interface (ignored, with one credit in circulation so that a counted one would show), a null force beat (held until the next run) and a ring read (answered not ready, then the reset value). ``ring_rst_n`` alone in mid-access during a run, with an enumerate on the first ``ring_clk`` edge that the specification allows.
    * - ``reset_random`` (two seeds)
-     - both resets at their minimum lengths, alone and together, from a random start and at every cycle offset of a ring-to-core register write
+     - both resets at their minimum lengths, from power-on and then alone and together from random points of a run (``rst_n`` alone, then ``ring_rst_n`` alone in mid-access with the run going on, then both), and at every cycle offset of a ring-to-core register write (then a check of the register and a fresh write) and of a ring read with its fetch back (then a read that must return the value after the reset)
+   * - ``reset_ports``
+     - both resets together at their minimum lengths while both force streams are inside a step, with the first-cycle accesses of ``reset_traffic`` on the links and the force stream, the first enumerate and a read during the sweep (not ready, then the reset value), then a full load, run and unload
+   * - ``collisions``
+     - directed, on 40 atoms that the testbench loads and checks itself: same-slot packets one, two and three cycles apart and on both streams in one cycle, with sums that wrap, checked in the velocities after K; next-step packets offered during K (never taken); a read and a clear of ``STRAY_COUNT`` timed against ``clk`` inside a stray flood, checked exactly, with at least one stray counted on the edge of the clear; an unload with two credits returned one to six cycles after their flits, at least one credit counted as another is spent, and the credit count checked exactly with returns stopped
    * - ``corners``
      - a marker packet to the first slot of a pass, packets offered while ``tready`` is low and between runs, ``STRAY_COUNT`` saturation and clear, an N = 0 run
    * - ``ring``
      - enumeration, frames for other nodes, not-ready answers and retries, back-to-back writes, dropped configuration writes during a run, a ring reset in mid-access
 
-The runs take about 3 s of simulation together. With no mutant on, every run passes on the RTL and on the synthesized netlist (``signoff`` gatesim on ``1_2_yosys.v``).
+The runs take about 5 s of simulation together. With no mutant on, every run passes on the RTL and on the synthesized netlist (``signoff`` gatesim on ``1_2_yosys.v``).
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -110,7 +110,10 @@ module pamplonita_tb;
     end
   end
 
+  realtime last_clk_rise = 0.0;
+
   always @(posedge clk) begin
+    last_clk_rise = $realtime;
     cycle <= cycle + 1;
     if (cycle > watchdog_limit && !finishing) begin
       fail($sformatf("watchdog: test still running after %0d cycles", watchdog_limit));
@@ -214,6 +217,30 @@ module pamplonita_tb;
   int scaling_compared = 0;
   longint idle_beats = 0;
 
+  // Collisions seen at the ports
+  longint same_slot_hits [2][4];
+  longint cross_slot_hits = 0;
+  longint pass_wait_cycles [2] = '{default: 0};
+  longint inner_slow_packets = 0;
+  longint arrival_reuse_hits = 0;
+  longint credit_spend_hits = 0;
+  longint receive_meet_hits = 0;
+  logic [8:0] taken_slot [2][3];
+  bit taken_valid [2][3];
+  bit credit_history [2] = '{default: 1'b0};
+  bit previous_got [512] = '{default: 1'b0};
+  bit arrival_key [logic [103:0]];
+  longint run_start_cycle = 0;
+
+  // Directed runs
+  localparam int DIRECTED_ATOMS = 40;
+  logic [255:0] directed_atom [DIRECTED_ATOMS];
+  logic [20:0] directed_sum [2][DIRECTED_ATOMS][3];
+  longint stray_cycles [$];
+  bit first_access_probe = 1'b0;
+  bit ni_out_frozen = 1'b0;
+  bit ni_out_drain_varied = 1'b0;
+
   // Reset tracking and quiet ports
 
   always @(posedge clk) begin
@@ -267,6 +294,50 @@ module pamplonita_tb;
     end
   endfunction
 
+  function automatic void forget_taken();
+    for (int force_class = 0; force_class < 2; force_class++) begin
+      for (int distance = 0; distance < 3; distance++) begin
+        taken_valid[force_class][distance] = 1'b0;
+        taken_slot[force_class][distance] = 9'd0;
+      end
+    end
+  endfunction
+
+  // Same-slot packets on one stream, by distance to the nearest earlier one, and on both streams in one cycle
+  function automatic void note_force_collisions();
+    bit taken [2];
+    logic [8:0] slot [2];
+    taken[0] = fast_tvalid && fast_tready && !fast_tdata[15];
+    taken[1] = slow_tvalid && slow_tready && !slow_tdata[15];
+    slot[0] = fast_tdata[8:0];
+    slot[1] = slow_tdata[8:0];
+    for (int force_class = 0; force_class < 2; force_class++) begin
+      if (taken[force_class]) begin
+        for (int distance = 1; distance <= 3; distance++) begin
+          if (taken_valid[force_class][distance - 1] && taken_slot[force_class][distance - 1] == slot[force_class]) begin
+            same_slot_hits[force_class][distance]++;
+            break;
+          end
+        end
+      end
+      for (int index = 2; index > 0; index--) begin
+        taken_valid[force_class][index] = taken_valid[force_class][index - 1];
+        taken_slot[force_class][index] = taken_slot[force_class][index - 1];
+      end
+      taken_valid[force_class][0] = taken[force_class];
+      taken_slot[force_class][0] = slot[force_class];
+      if (in_run && !in_step[force_class] && marker_cycle[force_class] > run_start_cycle
+          && (force_class == 0 ? fast_tvalid && !fast_tready : slow_tvalid && !slow_tready)) begin
+        pass_wait_cycles[force_class]++;
+      end
+      if (taken[force_class] && (run_mode & MODE_DIRECTED) != 0 && slot[force_class] >= DIRECTED_ATOMS) begin
+        stray_cycles.push_back(cycle);
+      end
+    end
+    if (taken[0] && taken[1] && slot[0] == slot[1]) cross_slot_hits++;
+    if (taken[1] && in_run && got_count > 0 && inner_step(run_step)) inner_slow_packets++;
+  endfunction
+
   function automatic void flush_sources();
     fast_queue.delete();
     slow_queue.delete();
@@ -280,6 +351,14 @@ module pamplonita_tb;
 
   function automatic bit slow_due();
     return run_k == 1 || (run_step % run_k) == 0;
+  endfunction
+
+  function automatic bit inner_step(input int step);
+    return step >= 1 && run_k > 1 && ((step - 1) % run_k) != 0;
+  endfunction
+
+  function automatic bit boundary_step(input int step);
+    return step >= 1 && ((step - 1) % run_k) == 0;
   endfunction
 
   function automatic void push_strays(ref logic [63:0] beats [$]);
@@ -392,6 +471,7 @@ module pamplonita_tb;
 
   function automatic void deliver_step();
     bit slow_now;
+    if ((run_mode & MODE_DIRECTED) != 0) return;
     slow_now = slow_due();
     if ((run_mode & MODE_SCALING) != 0) begin
       push_beat(0, null_packet(32'(fast_delivery)), 1'b1);
@@ -479,6 +559,9 @@ module pamplonita_tb;
     got[slot] = 1'b1;
     got_record[slot] = record;
     got_count++;
+    if (in_run && boundary_step(run_step) && previous_got[slot] && arrival_key.exists(record[103:0])) begin
+      arrival_reuse_hits++;
+    end
     if ((run_mode & MODE_EAGER) != 0 && (run_mode & MODE_SCALING) == 0) begin
       eager_record(0, fast_delivery, slot, record);
       if (slow_due()) eager_record(1, slow_delivery, slot, record);
@@ -498,6 +581,7 @@ module pamplonita_tb;
       void'(check_step(step_index));
       note_step_time();
       deliver_step();
+      previous_got = got;
       clear_step();
       step_index++;
       run_step++;
@@ -602,6 +686,7 @@ module pamplonita_tb;
     if (!rst_n) begin
       flush_sources();
       clear_step();
+      forget_taken();
       next_fast_tvalid = 1'b0;
       next_slow_tvalid = 1'b0;
       next_pos_tready = 1'b0;
@@ -618,6 +703,7 @@ module pamplonita_tb;
       previous_pos_beat = {pos_tlast, pos_tdata};
       next_pos_tready = next_pos_ready();
 
+      note_force_collisions();
       source_beat(0, fast_tvalid, fast_tready, fast_tlast);
       source_beat(1, slow_tvalid, slow_tready, slow_tlast);
       if (fast_queue.size() > 0) begin
@@ -633,6 +719,13 @@ module pamplonita_tb;
         next_slow_tvalid = 1'b0;
       end
     end
+
+    // The block registers mig_out_credit and mig_out_valid, so a credit sampled two edges before a
+    // flit is seen was counted in the cycle in which that flit spent one.
+    if (mig_out_valid && credit_history[1]) credit_spend_hits++;
+    if (mig_in_valid && mig_in_credit && rst_n) receive_meet_hits++;
+    credit_history[1] = credit_history[0];
+    credit_history[0] = mig_out_credit;
 
     // Network interface. It enters reset ni_reset_skew cycles after rst_n falls and leaves it as
     // soon as rst_n rises, so it can run on into our reset and is released before us.
@@ -681,12 +774,14 @@ module pamplonita_tb;
         if (ni_out_grant_delay == 0) ni_out_to_grant = ni_out_depth;
       end
       if (ni_out_batch && ni_out_held >= ni_out_depth) ni_out_draining = 1'b1;
-      if (ni_out_held > 0 && (!ni_out_batch || ni_out_draining)) begin
+      if (ni_out_held > 0 && (!ni_out_batch || ni_out_draining) && !ni_out_frozen) begin
         ni_out_drain_timer++;
         if (ni_out_drain_timer >= ni_out_drain_interval) begin
           ni_out_drain_timer = 0;
           ni_out_held--;
           ni_out_to_grant++;
+          // Credits come back one to six cycles after their flits, so some meet a flit.
+          if (ni_out_drain_varied) ni_out_drain_interval = 1 + int'(mig_received % 6);
         end
       end
       if (ni_out_held == 0) ni_out_draining = 1'b0;
@@ -871,13 +966,106 @@ module pamplonita_tb;
     ring_read(address, value, not_ready);
   endtask
 
+  // Accesses timed against clk. A write reaches the registers on the third clk edge after the ring_clk
+  // edge that samples its data word, and a read takes its value on the third clk edge after the edge
+  // that samples its header. An access whose ring_clk edge falls within 50 ps of a clk edge is repeated,
+  // because the synchroniser may take either clk edge there.
+  task automatic timed_edge(output longint taken, output bit near);
+    realtime sampled;
+    sampled = $realtime;
+    near = sampled - last_clk_rise < 0.05;
+    @(posedge clk);
+    if ($realtime - sampled < 0.05) near = 1'b1;
+    repeat (2) @(posedge clk);
+    taken = cycle;
+  endtask
+
+  task automatic timed_write(input logic [6:0] address, input logic [15:0] value, output longint applied);
+    logic [15:0] answer;
+    logic [15:0] answer_data;
+    bit ok;
+    bit near;
+    applied = -1;
+    for (int attempt = 0; attempt < 8 && applied < 0; attempt++) begin
+      ring_return.delete();
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_header(1, address);
+      @(negedge ring_clk);
+      ring_in_data = value;
+      @(posedge ring_clk);
+      fork
+        begin
+          @(negedge ring_clk);
+          ring_in_valid = 1'b0;
+          ring_in_data = '0;
+        end
+        timed_edge(applied, near);
+      join
+      ring_collect(answer, answer_data, ok);
+      if (!ok || answer[13:12] != 2'd1 || near) applied = -1;
+    end
+    if (applied < 0) fail($sformatf("timed write to %h was not done", address));
+  endtask
+
+  task automatic timed_read(input logic [6:0] address, output logic [15:0] value, output longint fetched);
+    logic [15:0] answer;
+    logic [15:0] answer_data;
+    bit ok;
+    bit near;
+    fetched = -1;
+    value = 16'h0;
+    for (int attempt = 0; attempt < 8 && fetched < 0; attempt++) begin
+      ring_return.delete();
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_header(0, address);
+      @(posedge ring_clk);
+      fork
+        begin
+          @(negedge ring_clk);
+          ring_in_data = '0;
+          @(negedge ring_clk);
+          ring_in_valid = 1'b0;
+        end
+        timed_edge(fetched, near);
+      join
+      ring_collect(answer, answer_data, ok);
+      if (!ok || answer[13:12] != 2'd2) near = 1'b1;
+      repeat (12) @(posedge ring_clk);
+      frame_now(ring_header(0, address), 16'h0, answer, answer_data);
+      if (answer[13:12] != 2'd1) near = 1'b1;
+      value = answer_data;
+      if (near) fetched = -1;
+    end
+    if (fetched < 0) fail($sformatf("timed read of %h was not done", address));
+  endtask
+
   // Resets
 
   task automatic core_reset(input int length);
     @(negedge clk);
     rst_n = 1'b0;
     in_run = 1'b0;
-    repeat (length) @(negedge clk);
+    repeat (length - 1) @(negedge clk);
+    release_core();
+  endtask
+
+  // With first_access_probe set, the interface offers an atom and a credit, and the force source a
+  // null beat, in the first cycle after rst_n rises. The block is still in reset then, so it must
+  // ignore the atom and the credit, and the beat must wait for the next run.
+  task automatic release_core();
+    if (first_access_probe) begin
+      @(posedge clk);
+      #0.1;
+      next_mig_in_valid = 1'b1;
+      next_mig_in_data = {48'hDEAD_0000_0001, 208'd0};
+      next_mig_out_credit = 1'b1;
+      push_beat(0, null_packet(32'h0F1A57), 1'b0);
+      {next_fast_tlast, next_fast_tdata} = fast_queue[0];
+      next_fast_tvalid = 1'b1;
+    end
+    @(negedge clk);
     rst_n = 1'b1;
   endtask
 
@@ -898,8 +1086,8 @@ module pamplonita_tb;
     in_run = 1'b0;
     fork
       begin
-        repeat (64) @(negedge clk);
-        rst_n = 1'b1;
+        repeat (63) @(negedge clk);
+        release_core();
       end
       begin
         repeat (16) @(negedge ring_clk);
@@ -937,6 +1125,10 @@ module pamplonita_tb;
     $readmemh({folder, "steps.hex"}, step_sizes);
     $readmemh({folder, "positions.hex"}, expected_records);
     network_count = int'(script[0]);
+    arrival_key.delete();
+    for (int index = 0; index < network_count && index < NETWORK_MAX; index++) begin
+      if (!network_flits[index][200]) arrival_key[{network_flits[index][199:192], network_flits[index][95:0]}] = 1'b1;
+    end
     expected_flit_count = int'(script[1]);
     step_total = int'(script[2]);
     record_total = int'(script[3]);
@@ -1002,6 +1194,8 @@ module pamplonita_tb;
           run_mode = int'(value);
           run_k = 1 << log2k_shadow;
           run_step = 0;
+          run_start_cycle = cycle;
+          previous_got = '{default: 1'b0};
           in_run = 1'b1;
           write_register(REG_COMMAND, 16'd1);
         end
@@ -1189,6 +1383,10 @@ module pamplonita_tb;
 
   task automatic test_migration();
     play_case("migration_full");
+    // The block sets STATUS.overflow again in every cycle while the arrival waits, so writing one to
+    // clear it meets that set and must leave it set.
+    write_register(REG_STATUS, 16'h0030);
+    expect_register(REG_STATUS, 16'h0015, "overflow after a write of one to clear it");
     core_reset(64);
     stuck_mode = 1'b0;
     expect_core_reset_state("after overflow");
@@ -1204,10 +1402,17 @@ module pamplonita_tb;
     logic [15:0] answer;
     logic [15:0] answer_data;
     longint cut;
+    logic [15:0] factor;
     ni_reset_skew = 2;
     play_case("reset_traffic_cut");
     cut = mig_received + 3;
     while (mig_received < cut && cycle < watchdog_limit) wait_cycles(1);
+    // a read fetched before the reset, whose value the node holds
+    read_register(REG_FACTOR_0 + 7'd9, factor);
+    if (factor == 16'h0) fail("FACTOR_9 is zero before the reset, so the held-value check proves nothing");
+    ring_frame(ring_header(0, REG_FACTOR_0 + 7'd9), 16'h0, answer, answer_data);
+    if (answer[13:12] != 2'd2) fail($sformatf("second read of FACTOR_9 answered status %0d", answer[13:12]));
+    repeat (12) @(posedge ring_clk);
     // core reset in mid-migration, with a ring access during the reset
     @(negedge clk);
     rst_n = 1'b0;
@@ -1215,12 +1420,18 @@ module pamplonita_tb;
     repeat (40) @(negedge clk);
     ring_frame(ring_header(0, REG_STATUS), 16'h0, answer, answer_data);
     if (answer[13:12] != 2'd2) fail($sformatf("ring read during core reset answered status %0d", answer[13:12]));
-    repeat (64) @(negedge clk);
-    rst_n = 1'b1;
-    // access in the first cycle after the reset
+    repeat (63) @(negedge clk);
+    first_access_probe = 1'b1;
+    release_core();
+    first_access_probe = 1'b0;
+    // accesses in the first cycles after the reset
     idle_beats = beats_accepted[0] + beats_accepted[1];
     push_beat(0, null_packet(32'h1), 1'b0);
     push_beat(1, null_packet(32'h2), 1'b0);
+    ring_frame(ring_header(0, REG_FACTOR_0 + 7'd9), 16'h0, answer, answer_data);
+    if (answer[13:12] != 2'd2) fail($sformatf("read in the first ring cycle after the core reset answered status %0d",
+                                              answer[13:12]));
+    expect_register(REG_FACTOR_0 + 7'd9, 16'h0000, "read held over the core reset");
     expect_core_reset_state("after core reset in migration");
     wait_cycles(200);
     if (ni_in_credits != 4) fail($sformatf("after reset the interface holds %0d credits, expected 4", ni_in_credits));
@@ -1228,6 +1439,9 @@ module pamplonita_tb;
   endtask
 
   // A ring write crossing to the core, cut by a reset after offset cycles of the chosen clock.
+  int ring_cut_lost = 0;
+  int ring_cut_applied = 0;
+
   task automatic transfer_reset(input int which, input int offset);
     logic [15:0] old_value;
     logic [15:0] written;
@@ -1239,6 +1453,9 @@ module pamplonita_tb;
     fresh = written ^ 16'h8000;
     write_register(REG_FACTOR_0 + 7'd4, 16'hA5A5);
     write_register(REG_FACTOR_0 + 7'd5, old_value);
+    // Let that write's handshake finish first, or the node answers the next access not ready and
+    // the reset cuts no transfer.
+    repeat (8) @(posedge ring_clk);
     fork
       ring_send(ring_header(1, REG_FACTOR_0 + 7'd5), written);
       begin
@@ -1260,6 +1477,8 @@ module pamplonita_tb;
     expect_register(REG_FACTOR_0 + 7'd4, which == 1 ? 16'hA5A5 : 16'h0000,
                     $sformatf("reset %0d at offset %0d", which, offset));
     read_register(REG_FACTOR_0 + 7'd5, first);
+    if (which == 1 && first === written) ring_cut_applied++;
+    if (which == 1 && first === old_value) ring_cut_lost++;
     if (first !== written && first !== (which == 1 ? old_value : 16'h0)) begin
       fail($sformatf("reset %0d at offset %0d: FACTOR_5 reads %h, neither %h nor its earlier value", which, offset,
                      first, written));
@@ -1272,6 +1491,35 @@ module pamplonita_tb;
     end
     write_register(REG_FACTOR_0 + 7'd5, fresh);
     expect_register(REG_FACTOR_0 + 7'd5, fresh, $sformatf("reset %0d at offset %0d, write after", which, offset));
+  endtask
+
+  // A ring read crossing to the core and back, cut by a reset after offset cycles of the chosen clock.
+  // After a core reset the read must return the reset value, never the one fetched before it.
+  task automatic read_transfer_reset(input int which, input int offset);
+    logic [15:0] value;
+    value = 16'($urandom) | 16'h0001;
+    write_register(REG_FACTOR_0 + 7'd6, value);
+    repeat (8) @(posedge ring_clk);
+    fork
+      ring_send(ring_header(0, REG_FACTOR_0 + 7'd6), 16'h0);
+      begin
+        @(posedge ring_clk);
+        if (which == 0) begin
+          repeat (offset) @(posedge clk);
+        end else begin
+          repeat (offset) @(posedge ring_clk);
+        end
+        case (which)
+          0: core_reset(64);
+          1: ring_reset(16);
+          default: both_resets();
+        endcase
+      end
+    join
+    if (which != 0) first_enumerate(16'h0005 + 16'(offset));
+    ring_return.delete();
+    expect_register(REG_FACTOR_0 + 7'd6, which == 1 ? value : 16'h0000,
+                    $sformatf("read cut by reset %0d at offset %0d", which, offset));
   endtask
 
   task automatic test_reset_random();
@@ -1289,8 +1537,235 @@ module pamplonita_tb;
     if (ni_in_credits != 4) fail($sformatf("after reset the interface holds %0d credits, expected 4", ni_in_credits));
     for (int offset = 0; offset < 64; offset++) transfer_reset(0, offset);
     for (int offset = 0; offset < 16; offset++) transfer_reset(1, offset);
+    $display("reset_random: ring resets cut %0d writes before the core and %0d after", ring_cut_lost, ring_cut_applied);
+    if (ring_cut_lost == 0 || ring_cut_applied == 0) fail("the ring resets did not span the write's crossing");
     for (int offset = 0; offset < 16; offset++) transfer_reset(2, offset);
+    for (int offset = 0; offset < 64; offset++) read_transfer_reset(0, offset);
+    for (int offset = 0; offset < 16; offset++) read_transfer_reset(1, offset);
+    for (int offset = 0; offset < 16; offset++) read_transfer_reset(2, offset);
+    // a ring reset and then both resets at random points of one run
+    play_case("reset_traffic_cut");
+    delay = 500 + int'($urandom_range(1500));
+    wait_cycles(delay);
+    ring_reset_in_access(int'($urandom_range(1)));
+    delay = int'($urandom_range(1500));
+    $display("reset_random: both resets %0d cycles after a ring reset in the run", delay);
+    wait_cycles(delay);
+    both_resets();
+    first_enumerate(16'h0013);
+    expect_core_reset_state("both resets in a run");
+    wait_cycles(200);
+    if (ni_in_credits != 4) fail($sformatf("after both resets the interface holds %0d credits, expected 4", ni_in_credits));
     play_case("reset_traffic");
+  endtask
+
+  // Both resets at their minimum lengths while both force streams are inside a step, with the
+  // first-cycle accesses on the migration links and the force stream, then a full round.
+  task automatic test_reset_ports();
+    logic [15:0] answer;
+    logic [15:0] answer_data;
+    longint start;
+    ni_reset_skew = 1;
+    play_case("reset_traffic_cut");
+    start = cycle;
+    while (!(in_step[0] && in_step[1] && beats_accepted[0] > 20 && beats_accepted[1] > 20) && cycle - start < 20000) begin
+      wait_cycles(1);
+    end
+    if (!in_step[0] || !in_step[1]) fail("both force streams were never inside a step together");
+    first_access_probe = 1'b1;
+    both_resets();
+    first_access_probe = 1'b0;
+    first_enumerate(16'h0011);
+    ring_frame(ring_header(0, REG_FACTOR_0 + 7'd9), 16'h0, answer, answer_data);
+    if (answer[13:12] != 2'd2) fail($sformatf("read during the sweep after both resets answered status %0d",
+                                              answer[13:12]));
+    expect_core_reset_state("after both resets in mid-stream");
+    expect_register(REG_FACTOR_0 + 7'd9, 16'h0000, "after both resets in mid-stream");
+    wait_cycles(200);
+    if (ni_in_credits != 4) fail($sformatf("after both resets the interface holds %0d credits, expected 4", ni_in_credits));
+    play_case("reset_traffic");
+  endtask
+
+  // Directed collisions. The testbench loads atoms of its own into an empty cell, where atom i takes
+  // slot i, and runs P and K (N = 0, k = 1) with planned packets. K applies half of each class's sum,
+  // so every velocity must come out as v + RNA(s * (F_fast + F_slow) / 2^13).
+
+  function automatic logic [47:0] random_force();
+    return {16'($urandom), 16'($urandom), 16'($urandom)};
+  endfunction
+
+  function automatic void directed_packet(input int force_class, input int slot, input logic [47:0] force_xyz,
+                                          input logic last);
+    push_beat(force_class, force_word(9'(slot), force_xyz, 6'($urandom), 1'b0), last);
+    if (slot < DIRECTED_ATOMS) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        directed_sum[force_class][slot][axis] += 21'($signed(force_xyz[16 * axis +: 16]));
+      end
+    end
+  endfunction
+
+  function automatic void directed_plan();
+    // one slot in every cycle, on both streams at once, with sums that wrap
+    for (int index = 0; index < 40; index++) begin
+      directed_packet(0, 3, {16'h8000, 16'h8000, 16'h7FFF}, 1'b0);
+      directed_packet(1, 3, {16'($urandom), 16'h7FFF, 16'h8000}, 1'b0);
+    end
+    // two slots in turn, then three
+    for (int index = 0; index < 24; index++) begin
+      directed_packet(0, 5 + index % 2, random_force(), 1'b0);
+      directed_packet(1, 5 + index % 2, random_force(), 1'b0);
+    end
+    for (int index = 0; index < 24; index++) begin
+      directed_packet(0, 7 + index % 3, random_force(), 1'b0);
+      directed_packet(1, 9 - index % 3, random_force(), 1'b0);
+    end
+    // random slots, with null beats
+    for (int index = 0; index < 150; index++) begin
+      directed_packet(0, int'($urandom_range(DIRECTED_ATOMS - 1)), random_force(), 1'b0);
+      directed_packet(1, int'($urandom_range(DIRECTED_ATOMS - 1)), random_force(), 1'b0);
+      if (index % 17 == 0) push_beat(0, null_packet($urandom), 1'b0);
+    end
+    // strays to free slots, long enough for a timed read and a timed clear of STRAY_COUNT
+    for (int index = 0; index < 400; index++) begin
+      directed_packet(0, DIRECTED_ATOMS + (index * 7) % (512 - DIRECTED_ATOMS), random_force(), 1'b0);
+      directed_packet(1, DIRECTED_ATOMS + (index * 11 + 3) % (512 - DIRECTED_ATOMS), random_force(), 1'b0);
+    end
+    directed_packet(0, 0, random_force(), 1'b1);
+    directed_packet(1, 1, random_force(), 1'b1);
+  endfunction
+
+  function automatic logic [31:0] directed_kick(input logic [31:0] velocity, input logic [15:0] factor,
+                                                input logic [20:0] fast_sum, input logic [20:0] slow_sum);
+    longint product;
+    longint delta;
+    product = longint'(factor) * (longint'($signed(fast_sum)) + longint'($signed(slow_sum)));
+    if (product >= 0) delta = (product + 4096) >>> 13;
+    else delta = -((-product + 4096) >>> 13);
+    return velocity + 32'(delta);
+  endfunction
+
+  function automatic longint strays_counted(input longint first_edge, input longint last_edge);
+    longint count;
+    count = 0;
+    foreach (stray_cycles[index]) begin
+      if (stray_cycles[index] + 3 >= first_edge && stray_cycles[index] + 3 <= last_edge) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic test_collisions();
+    logic [15:0] factors [16];
+    logic [15:0] value;
+    longint fetched;
+    longint cleared;
+    longint expected;
+    longint fast_planned;
+    longint start;
+    longint received;
+    for (int index = 0; index < 16; index++) begin
+      factors[index] = 16'($urandom);
+      write_register(REG_FACTOR_0 + 7'(index), factors[index]);
+    end
+
+    // atoms, their position step and their unloaded words
+    case_name = "collisions";
+    for (int slot = 0; slot < DIRECTED_ATOMS; slot++) begin
+      logic [191:0] motion;
+      logic [7:0] type_byte;
+      motion = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      type_byte = 8'($urandom);
+      directed_atom[slot] = {16'hC011, 32'(slot), 7'($urandom), 1'b0, type_byte, motion};
+      network_flits[slot] = directed_atom[slot];
+      expected_records[slot] = {1'b1, 14'd0, 9'(slot), type_byte, motion[95:0]};
+      for (int axis = 0; axis < 3; axis++) begin
+        directed_sum[0][slot][axis] = 21'd0;
+        directed_sum[1][slot][axis] = 21'd0;
+      end
+    end
+    network_flits[DIRECTED_ATOMS] = 256'd1 << 200;
+    network_count = DIRECTED_ATOMS + 1;
+    step_total = 1;
+    step_sizes[0] = DIRECTED_ATOMS;
+    step_start[0] = 0;
+    step_index = 0;
+    mig_index = 0;
+    ni_in_index = 0;
+    expected_flit_count = 0;
+    arrival_key.delete();
+    stray_cycles.delete();
+    write_register(REG_COMMAND, 16'd2);
+    wait_idle("directed load");
+    expect_register(REG_ATOM_COUNT, 16'(DIRECTED_ATOMS), "directed load");
+
+    // run P and K
+    write_register(REG_LOG2K, 16'd0);
+    write_register(REG_OUTER_STEPS, 16'd0);
+    run_mode = MODE_DIRECTED;
+    run_k = 1;
+    run_step = 0;
+    run_start_cycle = cycle;
+    in_run = 1'b1;
+    write_register(REG_COMMAND, 16'd1);
+    start = cycle;
+    while (step_index < 1 && cycle - start < 20000) wait_cycles(8);
+    directed_plan();
+    fast_planned = beats_accepted[0] + fast_queue.size();
+    // next-step packets offered while K reads and clears both classes must wait
+    for (int index = 0; index < 3; index++) push_beat(0, force_word(9'd3, random_force(), 6'd0, 1'b0), 1'b0);
+
+    // a timed read and a timed clear of STRAY_COUNT inside the stray flood
+    while (stray_cycles.size() == 0 && cycle - start < 20000) wait_cycles(1);
+    timed_read(REG_STRAY_COUNT, value, fetched);
+    expected = strays_counted(0, fetched - 1);
+    if (value != 16'(expected)) fail($sformatf("STRAY_COUNT read at cycle %0d is %0d, expected %0d", fetched, value,
+                                               expected));
+    timed_write(REG_STRAY_COUNT, 16'h0000, cleared);
+    wait_idle("directed run");
+    in_run = 1'b0;
+    if (strays_counted(cleared, cleared) == 0) fail($sformatf("no stray was counted at the clear (cycle %0d)", cleared));
+    if (strays_counted(cleared + 1, longint'(1) << 40) == 0) fail("the stray flood ended before the clear");
+    expected = strays_counted(cleared, longint'(1) << 40);
+    expect_register(REG_STRAY_COUNT, 16'(expected), "strays counted on and after the clear");
+    $display("collisions: STRAY_COUNT read at cycle %0d, cleared at cycle %0d with %0d strays on that edge", fetched,
+             cleared, strays_counted(cleared, cleared));
+    if (step_index != 1) fail($sformatf("directed run sent %0d position steps, expected 1", step_index));
+    if (beats_accepted[0] != fast_planned) begin
+      fail($sformatf("%0d fast beats accepted, expected %0d", beats_accepted[0], fast_planned));
+    end
+
+    // unload with two credits, returned one to six cycles after their flits
+    for (int slot = 0; slot < DIRECTED_ATOMS; slot++) begin
+      logic [255:0] word;
+      logic [15:0] factor;
+      word = directed_atom[slot];
+      factor = factors[word[195:192]];
+      for (int axis = 0; axis < 3; axis++) begin
+        word[96 + 32 * axis +: 32] = directed_kick(word[96 + 32 * axis +: 32], factor, directed_sum[0][slot][axis],
+                                                   directed_sum[1][slot][axis]);
+      end
+      expected_flits[slot] = word;
+    end
+    expected_flits[DIRECTED_ATOMS] = 256'd1 << 200;
+    expected_flit_count = DIRECTED_ATOMS + 1;
+    ni_out_drain_varied = 1'b1;
+    received = mig_received;
+    write_register(REG_COMMAND, 16'd3);
+    // With returns stopped, the block must spend exactly the credits that it was granted.
+    start = cycle;
+    while (mig_received < received + 16 && cycle - start < 20000) wait_cycles(1);
+    ni_out_frozen = 1'b1;
+    wait_cycles(200);
+    if (ni_out_granted_unused != 0) begin
+      fail($sformatf("block sent no flit for %0d granted credits", ni_out_granted_unused));
+    end
+    ni_out_frozen = 1'b0;
+    wait_idle("directed unload");
+    wait_cycles(8);
+    if (mig_index != expected_flit_count) begin
+      fail($sformatf("directed unload: %0d of %0d flits seen", mig_index, expected_flit_count));
+    end
+    expect_register(REG_ATOM_COUNT, 16'h0000, "directed unload");
+    flush_sources();
   endtask
 
   task automatic test_corners();
@@ -1348,8 +1823,27 @@ module pamplonita_tb;
     play_case("ring");
   endtask
 
+  // Collision counts, and the runs that must hit each collision at least once
+  function automatic void require_hits(input string what, input longint count);
+    if (count == 0) fail($sformatf("collision never hit: %s", what));
+  endfunction
+
+  function automatic void report_collisions();
+    $display("same slot 1/2/3 cycles apart: fast %0d/%0d/%0d, slow %0d/%0d/%0d; both streams %0d",
+             same_slot_hits[0][1], same_slot_hits[0][2], same_slot_hits[0][3], same_slot_hits[1][1],
+             same_slot_hits[1][2], same_slot_hits[1][3], cross_slot_hits);
+    $display("waits for a pass: fast %0d, slow %0d; slow packets during KD %0d", pass_wait_cycles[0],
+             pass_wait_cycles[1], inner_slow_packets);
+    $display("arrivals into vacated slots %0d; credits counted as one is spent %0d; flits in as a credit goes out %0d",
+             arrival_reuse_hits, credit_spend_hits, receive_meet_hits);
+  endfunction
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    forget_taken();
+    for (int force_class = 0; force_class < 2; force_class++) begin
+      for (int distance = 0; distance < 4; distance++) same_slot_hits[force_class][distance] = 0;
+    end
     ring_trace = $test$plusargs("ring_trace");
     begin
       int seed;
@@ -1364,7 +1858,13 @@ module pamplonita_tb;
       ni_out_depth = 300;
       ni_out_batch = 1'b1;
     end
-    start_bench(test_name == "reset_random");
+    // Tight credits, so that a credit the block takes while in reset shows as a flit sent without one
+    if (test_name == "reset_traffic" || test_name == "reset_ports") begin
+      ni_out_depth = 1;
+      ni_out_drain_interval = 9;
+    end
+    if (test_name == "collisions") ni_out_depth = 2;
+    start_bench(test_name == "reset_random" || test_name == "reset_ports");
     case (test_name)
       "workload": test_workload();
       "backpressure": test_backpressure();
@@ -1374,7 +1874,37 @@ module pamplonita_tb;
       "corners": test_corners();
       "ring": test_ring();
       "exodus": test_exodus();
+      "reset_ports": test_reset_ports();
+      "collisions": test_collisions();
       default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    report_collisions();
+    case (test_name)
+      "workload": begin
+        for (int distance = 1; distance <= 3; distance++) begin
+          require_hits($sformatf("fast packets to one slot %0d cycles apart", distance), same_slot_hits[0][distance]);
+          require_hits($sformatf("slow packets to one slot %0d cycles apart", distance), same_slot_hits[1][distance]);
+        end
+        require_hits("fast and slow packets to one slot in one cycle", cross_slot_hits);
+        require_hits("an arrival into the slot of an atom that left at the same boundary", arrival_reuse_hits);
+        require_hits("a flit arriving in the cycle in which a credit is granted", receive_meet_hits);
+      end
+      "backpressure", "migration": begin
+        require_hits("fast packets waiting for the pass that reads them", pass_wait_cycles[0]);
+        require_hits("slow packets taken during a KD pass", inner_slow_packets);
+        require_hits("an arrival into the slot of an atom that left at the same boundary", arrival_reuse_hits);
+      end
+      "exodus": require_hits("a credit counted in the cycle in which another is spent", credit_spend_hits);
+      "collisions": begin
+        for (int distance = 1; distance <= 3; distance++) begin
+          require_hits($sformatf("fast packets to one slot %0d cycles apart", distance), same_slot_hits[0][distance]);
+          require_hits($sformatf("slow packets to one slot %0d cycles apart", distance), same_slot_hits[1][distance]);
+        end
+        require_hits("fast and slow packets to one slot in one cycle", cross_slot_hits);
+        require_hits("fast packets waiting for the pass that reads them", pass_wait_cycles[0]);
+        require_hits("a credit counted in the cycle in which another is spent", credit_spend_hits);
+      end
+      default: ;
     endcase
     finishing = 1'b1;
     if (stall_cycles[0] + stall_cycles[1] != 0) begin

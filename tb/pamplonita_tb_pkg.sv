@@ -20,6 +20,7 @@ package pamplonita_tb_pkg;
   localparam int MODE_SCALING = 2;
   localparam int MODE_STRAY = 4;
   localparam int MODE_FLOOD = 8;
+  localparam int MODE_DIRECTED = 16;
 
   // Unload checks
   localparam int UNLOAD_SCALING_REFERENCE = 1;
