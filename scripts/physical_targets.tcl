@@ -146,42 +146,134 @@ if {[info exists ::env(PT_SPEF)] && $::env(PT_SPEF) ne ""} {
 }
 puts "parasitics $parasitics"
 
+# Registers and macros end the clock network
+set sink_instances {}
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] isBlock]} {
+    dict set sink_instances [$instance getName] 1
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  dict set sink_instances [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+}
+
+proc location {object} {
+  global dbu
+  if {[string match *dbBTerm* $object]} {
+    lassign [$object getFirstPinLocation] found x y
+  } else {
+    lassign [$object getAvgXY] found x y
+  }
+  if {!$found} {
+    return unplaced
+  }
+  return [format %.2f,%.2f [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+set pin_report [open $::env(PT_PINS) w]
+puts $pin_report "# clock pin slews at $corner in $mode, worst first: slew_ps clock pin net driver driver_cell driver_xy_um pin_xy_um"
+set sdc_name [file tail $::env(PT_SDC)]
+
 foreach clock [all_clocks] {
   set name [get_name $clock]
-
-  # Slew at every pin of the clock's nets: buffers, gates, muxes and clock pins
-  set worst_slew -1
-  set worst_pin none
-  set pins 0
-  set over 0
-  set limit "-"
+  set limit none
   if {[dict exists $clock_slew_limits $name]} {
     set limit [tcl::mathfunc::min {*}[dict get $clock_slew_limits $name]]
+  } else {
+    puts "clock_slew $mode $corner $name: $sdc_name has no set_max_transition -clock_path for it"
   }
-  foreach net [sta::find_clk_nets $clock] {
-    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-      set slew [get_property $pin slew_max]
-      incr pins
-      if {$limit ne "-" && $slew > $limit} {
-        incr over
+
+  # Every pin of the clock's network: buffers, inverters, gates, muxes, ports and sinks
+  set nets [sta::find_clk_nets $clock]
+  set clock_nets {}
+  foreach net $nets {
+    dict set clock_nets [$net getName] 1
+  }
+  set records {}
+  set measured {}
+  set gaps {}
+  foreach net $nets {
+    set driver -
+    set driver_cell -
+    set driver_place -
+    foreach terminal [$net getBTerms] {
+      if {[$terminal getIoType] eq "INPUT"} {
+        set driver [$terminal getName]
+        set driver_cell port
+        set driver_place [location $terminal]
       }
-      if {$slew > $worst_slew} {
-        set worst_slew $slew
-        set worst_pin [get_full_name $pin]
+    }
+    foreach terminal [$net getITerms] {
+      if {[$terminal isOutputSignal]} {
+        set driver [[$terminal getInst] getName]
+        set driver_cell [[[$terminal getInst] getMaster] getName]
+        set driver_place [location $terminal]
+      }
+    }
+
+    # The timer must see every terminal that the database has on the net
+    set sta_net [sta::find_net [$net getName]]
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $sta_net] {
+      lappend pins $pin [sta::sta_to_db_pin $pin]
+    }
+    foreach port [get_ports -quiet -of_objects $sta_net] {
+      lappend pins $port [$block findBTerm [get_full_name $port]]
+    }
+    set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[llength $pins] != 2 * $terminals} {
+      lappend gaps "net [$net getName] has $terminals terminals, the timer sees [expr {[llength $pins] / 2}]"
+    }
+
+    foreach {pin terminal} $pins {
+      set pin_name [get_full_name $pin]
+      dict set measured $pin_name 1
+      set slew [get_property $pin slew_max]
+      lappend records [list $slew $name $pin_name [$net getName] $driver $driver_cell $driver_place [location $terminal]]
+
+      # A cell that is not a sink must pass the clock on, or have no load at all
+      if {[string match *dbITerm* $terminal] && [$terminal isInputSignal]} {
+        set instance [$terminal getInst]
+        if {![dict exists $sink_instances [$instance getName]]} {
+          foreach output [$instance getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+                && ![dict exists $clock_nets [[$output getNet] getName]]} {
+              lappend gaps "[$instance getName] passes $name to the data net [[$output getNet] getName]"
+            }
+          }
+        }
       }
     }
   }
-  if {$pins == 0} {
+  foreach pin [all_registers -clock $name -clock_pins] {
+    if {![dict exists $measured [get_full_name $pin]]} {
+      lappend gaps "register clock pin [get_full_name $pin] is not on the network"
+    }
+  }
+
+  # Worst pin and the count over the limit
+  set records [lsort -real -decreasing -index 0 $records]
+  set over 0
+  foreach record $records {
+    puts $pin_report [join [lreplace $record 0 0 [format %.1f [lindex $record 0]]]]
+    if {$limit ne "none" && [lindex $record 0] > $limit} {
+      incr over
+    }
+  }
+  foreach gap [lrange $gaps 0 9] {
+    puts "clock_tree_gap $mode $corner $name: $gap"
+  }
+  if {[llength $records] == 0} {
     row clock_slew_ps $mode $corner $name none $limit FAIL
     continue
   }
-  if {$limit eq "-"} {
-    set verdict figure
-  } else {
-    set verdict [expr {$over == 0 ? "PASS" : "FAIL"}]
-  }
+  lassign [lindex $records 0] worst_slew - worst_pin worst_net worst_driver worst_cell
+  set verdict [expr {$limit ne "none" && $over == 0 && [llength $gaps] == 0 ? "PASS" : "FAIL"}]
   row clock_slew_ps $mode $corner $name [format %.1f $worst_slew] $limit $verdict
-  puts "worst $mode $corner $name $worst_pin, $pins pins, $over over the limit"
+  set over_text [expr {$limit eq "none" ? "no limit" : "$over over $limit ps"}]
+  puts [format "clock_slew %s %s %s: worst %.1f ps at %s (net %s from %s %s), %d pins, %s, %d gaps" \
+    $mode $corner $name $worst_slew $worst_pin $worst_net $worst_cell $worst_driver \
+    [llength $records] $over_text [llength $gaps]]
 
   # Insertion delay and skew at the register clock pins, from the rising source edge
   set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
@@ -204,4 +296,5 @@ foreach clock [all_clocks] {
   row clock_insertion_ps $mode $corner $name [format %.1f-%.1f $earliest $latest] - figure
   row clock_skew_ps $mode $corner $name [format %.1f [expr {$latest - $earliest}]] - figure
 }
+close $pin_report
 exit 0
