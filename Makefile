@@ -28,7 +28,7 @@ ORFS = mkdir -p $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FL
 SIGNOFF_CONFIG = signoff/pamplonita.toml
 
 # Scripts that make signoff runs after the sign-off command, each from the project's root
-SIGNOFF_SCRIPTS = check-reset-x-netlist check-scan check-physical
+SIGNOFF_SCRIPTS = check-reset-x-netlist check-scan check-physical check-views
 
 .PHONY: synth floorplan place cts route final views routed-timing eco ci-place early floorplan-check floorplan-check-selftest model bench signoff clean-flow
 
@@ -54,19 +54,34 @@ final:
 # Hand-off views
 # Each Liberty view is written in a session of its own, since one session with both corners gives the
 # fast view the slow clock-to-output. flow/views.tcl reads the functional SDC without its driving cells.
-# They are written from the final layout that make signoff builds, through ORFS's run target, because its
-# stage targets would merge the GDS again and redo any stage older than its sources.
+# The SDC views stand alone: every port delay is resolved on the final tree, the maximum at SS and the
+# minimum at FF, in one session a mode and corner. All views are written from the final layout that make
+# signoff builds, through ORFS's run target, because its stage targets would merge the GDS again and redo
+# any stage older than its sources.
+VIEWS_WORK = $(FLOW_WORK)/objects/asap7/pamplonita/$(RESULTS_VARIANT)/views
+VIEWS_RUN = $(ORFS) FLOW_VARIANT=$(RESULTS_VARIANT) run
 views:
 	test -s $(RESULTS)/6_final.gds || { echo "views: no final layout in $(RESULTS); make signoff builds it"; exit 1; }
-	mkdir -p $(VIEWS)
-	$(ORFS) FLOW_VARIANT=$(RESULTS_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
 	  VIEWS_LIB=$(abspath $(VIEWS))/pamplonita_ss.lib VIEWS_LEF=$(abspath $(VIEWS))/pamplonita.lef
-	$(ORFS) FLOW_VARIANT=$(RESULTS_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast \
-	  VIEWS_LIB=$(abspath $(VIEWS))/pamplonita_ff.lib VIEWS_LEF=$(abspath $(VIEWS))/pamplonita.lef
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast \
+	  VIEWS_LIB=$(abspath $(VIEWS))/pamplonita_ff.lib
+	for mode in func shift; do for corner in slow fast; do \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$corner CORNERS=$$corner \
+	    VIEWS_SDC=$(CURDIR)/flow/constraints/pamplonita_$$mode.sdc VIEWS_RECORD=$(VIEWS_WORK)/$${mode}_$$corner.tcl || exit 1; \
+	done; done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/pamplonita.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/pamplonita.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/pamplonita.spef
-	cp flow/constraints/pamplonita_func.sdc flow/constraints/pamplonita_shift.sdc $(VIEWS)/
+	for mode in func shift; do \
+	  tclsh flow/views_sdc_write.tcl flow/constraints/pamplonita_$$mode.sdc $(VIEWS_WORK)/$${mode}_slow.tcl \
+	    $(VIEWS_WORK)/$${mode}_fast.tcl $(VIEWS)/pamplonita.v $(RESULTS_VARIANT) $(VIEWS)/pamplonita_$$mode.sdc || exit 1; \
+	done
+
+# The views read back as the chip level reads them
+check-views:
+	scripts/views_check $(VIEWS)
 
 # Timing of the routed block
 # Sign-off's timing group on the routed layout gives the ECO its extraction and effective constraints.
@@ -155,7 +170,7 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 # The project's own checks, beyond what the sign-off command measures
-.PHONY: check-reset-x check-reset-x-netlist check-scan check-physical selftest-scripts
+.PHONY: check-reset-x check-reset-x-netlist check-scan check-physical check-views selftest-scripts
 
 check-reset-x:
 	scripts/reset_x_check rtl
@@ -175,3 +190,4 @@ selftest-scripts:
 	scripts/reset_x_check selftest
 	scripts/scan_shift_check selftest
 	scripts/physical_targets selftest
+	scripts/views_check selftest $(VIEWS)
