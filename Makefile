@@ -127,7 +127,7 @@ ci-place:
 	$(ORFS) place
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(ROUTED)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) -D variant=base --early $(ROUTED)/3_place.odb
 
 floorplan-check:
 	ODB=$(ROUTED)/3_place.odb CONFIG=flow/config.mk CHAINS=$(ROUTED)/scan_chains.txt \
