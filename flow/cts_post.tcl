@@ -85,6 +85,41 @@ set trunk [[$root_buffer findITerm Y] getNet]
 set nets [tree_nets $trunk]
 set ungated [register_pins $trunk]
 
+# Registers left on a branch net
+# Now and then the builder leaves a register on a net that also drives leaf buffers, a level early and at
+# the end of a long wire (70 ps early at SS and 69 ps of slew at TT in run 08). Each is moved to the
+# leaf net that lands it nearest the registers' mean.
+set leaf_nets {}
+set strays {}
+foreach net $nets {
+  set branch 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      # The builder's dummy loads drive nothing
+      if {[[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+        set branch 1
+      }
+    } elseif {[string match SDFH* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {$branch} {
+    lappend strays {*}$registers
+  } else {
+    lappend leaf_nets $net
+  }
+}
+update_clock_timing
+set register_mean [mean_arrival $ungated]
+foreach iterm $strays {
+  $iterm disconnect
+  hang $iterm $register_mean $leaf_nets
+  utl::report "Clock tree: [pin_name $iterm] moved from a branch net to [[$iterm getNet] getName]"
+}
+
 # Each gated branch, first measured from its gate's clock pin with the gate on the root
 foreach gate $::clock_gates {
   [$gate findITerm CLK] connect $trunk
