@@ -72,6 +72,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_WIRE_BUFFER = BUFx8_ASAP7_75t_L
 
 # Hold is repaired with 15 ps to spare, for the difference between the flow's parasitics and sign-off's
 # extraction and for the chip level.

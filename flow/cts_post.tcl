@@ -79,6 +79,61 @@ proc hang {iterm target nets} {
   $iterm connect $best
 }
 
+# Long tree wires
+# The builder can leave a branch buffer driving leaf buffers more than 100 um away, which gave 159 ps
+# edges at SS in run 08 against the SDC's 120 ps. Leaf buffers more than 40 um from their driver get a
+# buffer at their centre, one for each group within 25 um of the group's first. The upper levels are
+# left alone, since a buffer there would delay a whole branch.
+set long_wire_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set source [driver $net]
+  if {$source eq "" || ![string match clkbuf* [[$source getInst] getName]]} continue
+  lassign [$source getAvgXY] found source_x source_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match clkbuf_leaf* [[$iterm getInst] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {(abs($x - $source_x) + abs($y - $source_y)) / double($::dbu) > 40.0} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if {(abs($x - $first_x) + abs($y - $first_y)) / double($::dbu) <= 25.0} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      lassign $entry iterm x y
+      lappend pins [get_pins [pin_name $iterm]]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell $::env(CLOCK_WIRE_BUFFER) -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]] \
+      -buffer_name clkbuf_wire_$long_wire_buffers -net_name clknet_wire_$long_wire_buffers
+    set wire_net [[lindex $group 0 0] getNet]
+    $wire_net setSigType CLOCK
+    utl::report "Clock tree: [$net getName] gets [[[driver $wire_net] getInst] getName] for $count loads"
+    incr long_wire_buffers
+  }
+}
+if {$long_wire_buffers} {
+  detailed_placement
+}
+
 # Root of the register tree
 set root_buffer [[lindex [[$block findNet clk] getITerms] 0] getInst]
 set trunk [[$root_buffer findITerm Y] getNet]
