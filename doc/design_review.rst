@@ -36,7 +36,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - a gated pipeline held closed through a synchronous reset keeps a stale valid write stage and writes a random word when the gate opens
      - serious
      - every gate's enable is busy OR the in-reset level
-     - bench run ``reset_random``; four-state reset simulation
+     - bench runs ``reset_random`` and ``reset_ports``; four-state reset simulation
    * - DR6
      - no pass applied the stop's closing half-kick without a drift, and none sent the start positions unchanged; forces from one run leaked into the next
      - serious
@@ -71,12 +71,12 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - east-west buses over the state SRAMs were budgeted on M5 to M7, but only M6 runs east-west there
      - minor
      - M6 budgeted at about 60% over each state SRAM; accumulator data routed above and below ``u_state_even``
-     - global route of run 04: no overflow, M6 at 24% of its tracks
+     - global route of run 08: no overflow, M6 at 22% of its tracks
    * - DR13
      - the size table left out hold buffers at the SRAM inputs and for scan
      - minor
      - synthesized and as-placed counts; the lane rule uses the as-placed count
-     - run 01: cell counts at first synthesis and first placement
+     - run 01: cell counts at first synthesis and first placement; run 08: hold buffers counted by class (4,289, 8.6% of the placed cells)
    * - DR14
      - R0 and MY alone left the south row's read pins 25 to 30 um from the pipeline
      - minor

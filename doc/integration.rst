@@ -1,46 +1,262 @@
 Pamplonita-INT integration notes
 ================================
 
-The chip carries 24 copies of ``pamplonita``, one per home cell. Each copy is a flat hard macro with its own clock tree and power grid. This note lists what the chip level and the neighbouring blocks must provide. The port and register behaviour itself is in the interface document (Pamplonita-INT interface).
+The chip carries 24 copies of ``pamplonita``, one per home cell. Each copy is a flat hard macro of 183.924 x 141.480 um with its own clock trees and power grid. It takes two asynchronous clocks and two resets, faces the force pipelines on the west and the network interface on the east, and is fed from the bumps through its M9 straps. The port and register behaviour is specified in the interface document (Pamplonita-INT interface), and this note covers what the chip level and the neighbouring blocks must provide.
 
-Views
------
+The figures below come from run 08, a ``make signoff`` from a clean checkout, and are measured on its final layout (the ECO's flow variant ``eco``). Run 08 did not pass sign-off. Its clock check failed on the balance of a few port registers and on one register clock pin (see Clocks), and ``make check-physical`` failed on the transition inside the ``clk`` tree. Every other check of the sign-off run and the project's scan and reset checks passed.
 
-``make views`` writes the hand-off views into ``build/views/``.
+Pins
+----
+
+Every signal pin is on M4 (west and east edges) or M5 (north and south edges), at the edge of the die. Positions are pin centres in um from the die's lower-left corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - layout
-     - ``pamplonita.gds``
-   * - abstract
-     - ``pamplonita.lef``
-   * - timing, slow and fast corners
-     - ``pamplonita_ss.lib``, ``pamplonita_ff.lib``
-   * - netlist
-     - ``pamplonita.v``
-   * - parasitics
-     - ``pamplonita.spef``
-   * - constraints
-     - ``pamplonita_func.sdc``, ``pamplonita_shift.sdc``
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position along the edge (um)
+   * - west
+     - slow force stream (``slow_*``)
+     - 67
+     - M4
+     - y 1.3 to 24.6
+   * - west
+     - position stream (``pos_*``)
+     - 259
+     - M4
+     - y 25.0 to 116.5
+   * - west
+     - fast force stream (``fast_*``)
+     - 67
+     - M4
+     - y 116.8 to 140.2
+   * - east
+     - arriving atoms (``mig_in_*``, ``mig_in_credit``)
+     - 258
+     - M4
+     - y 1.2 to 70.6
+   * - east
+     - leaving atoms (``mig_out_*``, ``mig_out_credit``)
+     - 258
+     - M4
+     - y 70.9 to 140.3
+   * - north
+     - ring input (``ring_in_*``)
+     - 17
+     - M5
+     - x 73.7 to 89.1
+   * - north
+     - ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``
+     - 4
+     - M5
+     - x 90.1, 91.0, 92.0, 92.9
+   * - north
+     - ring output (``ring_out_*``)
+     - 17
+     - M5
+     - x 93.9 to 109.3
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 16
+     - M5
+     - pairs from x 12.0 to 172.0, about 22.7 um apart
+   * - south
+     - ``scan_in[8]``, ``scan_en``, ``scan_out[8]``
+     - 3
+     - M5
+     - x 91.0, 92.0, 92.9
 
-Each Liberty view is written in a session with only its own corner loaded, from constraints without driving cells, so that the fast view carries the fast clock-to-output and no driver delay is counted twice at the top.
+That is 393 pins on the west edge, 516 on the east, 38 on the north and 19 on the south. The supply pins ``VDD`` and ``VSS`` are the block's M9 straps and nothing else. They run north to south over the whole core (y 1.07 to 140.41), 2 um wide at a pitch of 6 um per rail, with VDD and VSS alternating 3 um apart (30 VDD and 31 VSS straps). Signals stay on M1 to M7 and M8 carries the block's power, so the chip grid lands on the M9 straps from above and the chip routes nothing over the block below M9.
 
-Placement and pins
-------------------
+Clocks
+------
 
-The force and position streams leave the west edge and face the force pipelines. The migration links leave the east edge toward the network interface. Clocks, resets and the register ring enter on the north edge, with ``clk`` at the centre, and the scan ports sit on the south edge. Signals use M1 to M7. M8 and M9 carry only power, and the M9 straps are the block's supply pins, so the chip grid should land on them from above.
+``clk`` is the core clock (941 ps) and ``ring_clk`` the register ring clock (4.0 ns). They are asynchronous to each other. The crossings inside the block are synchronised and bounded by a maximum delay in the constraints. In scan shift both run at 5.0 ns. Each clock has a tree inside the block that starts at its pin. The chip delivers an edge at the pin, and the Liberty models carry the insertion delay.
 
-Clocks and resets
------------------
+The port budgets count from the mean clock arrival at the block's registers, and the registers behind the ports are balanced to that mean. At the chip level the core clock of the 24 copies, of the force pipelines and of the network interfaces should come from one tree, since the budgets of 376 ps and 518 ps assume registers on both sides that are clocked from the same edge.
 
-``clk`` and ``ring_clk`` are asynchronous to each other. Every crossing inside the block is synchronised, and the constraints bound each one by a maximum delay. At the chip level, the core clock of the 24 copies and of the neighbouring force pipelines and network interfaces should come from one tree, since the port budgets of 376 ps and 518 ps assume registers on both sides clocked from the same edge.
+.. list-table::
+   :header-rows: 1
 
-The signed-off layout (runs/, run 07 after the ECO) has +0.9 ps of setup at SS and +0.1 ps of hold at FF, so the chip's first flat timing run should be read for hold at the block's ports and along its scan chains before the block's timing views are trusted.
+   * - Clock
+     - Corner
+     - Insertion delay, earliest to latest register (ps)
+     - Mean arrival (ps)
+     - Worst port register offset from the mean (ps)
+   * - ``clk``
+     - SS
+     - 180.9 to 349.3
+     - 263.8
+     - 69.0
+   * - ``clk``
+     - TT
+     - 133.7 to 255.8
+     - 192.4
+     - 48.7
+   * - ``clk``
+     - FF
+     - 107.5 to 205.4
+     - 153.4
+     - 38.1
+   * - ``ring_clk``
+     - SS
+     - 54.3 to 70.0
+     - 61.7
+     - 1.9
+   * - ``ring_clk``
+     - TT
+     - 39.6 to 51.6
+     - 45.2
+     - 1.9
+   * - ``ring_clk``
+     - FF
+     - 31.6 to 41.7
+     - 36.3
+     - 2.0
 
-``rst_n`` is shared with the network interface at both ends of each migration link. Both ends must reset together, and the interface must wait at least 16 cycles after its own reset ends before it grants its first credit. ``ring_rst_n`` is shared by every node of the ring and by the ring master.
+The insertion delays are read by ``make check-physical`` at every register clock pin in the functional mode, the earliest with the early OCV derate and the latest with the late one. In shift mode the latest ``clk`` arrival is lower (332.8 ps at SS, 249.0 ps at TT and 203.6 ps at FF), and the other figures are the same. The mean arrivals and offsets are from sign-off.
+
+Sign-off holds the port registers of ``clk`` to 47.05 ps from the mean. In run 08 three of the 890 are beyond that at SS and one at TT, the worst being ``u_migrate_out.mig_out_valid``, 69.0 ps early at SS. The port timing below counts each register at its actual arrival, so the early launch of ``mig_out_valid`` is already in its hold figure. The same run has one register clock pin at 68.8 ps of transition at TT against sign-off's 60 ps, and 159.0 ps inside the ``clk`` tree at SS against the 120 ps of the constraints.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring node. Both are active low. Each is synchronised by two flops in its domain and then used synchronously, because the scan flops have no asynchronous reset. Both clocks must therefore run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Shared with
+   * - ``rst_n``
+     - 64 ``clk`` cycles (60 ns)
+     - the network interface at both ends of each migration link
+   * - ``ring_rst_n``
+     - 16 ``ring_clk`` cycles (64 ns)
+     - every node of the ring and the ring master
+
+At power-up both clocks are started, both resets are asserted for at least their minimum length, and they are released in either order. The block enters core reset two or three ``clk`` cycles after ``rst_n`` falls and leaves it two or three cycles after ``rst_n`` rises. It then clears every accumulator word in a sweep of 128 cycles. Until the sweep ends, no force, position or migration port accepts or grants anything, and a ring access to the node is answered not ready. The ring node leaves reset on the second ``ring_clk`` edge after ``ring_rst_n`` rises. The ring master starts its first frame no earlier than the third edge and enumerates the ring after each ring reset.
+
+Either reset may be asserted alone at any time. A core reset loses the atoms in the cell and on both links. The network interface must reset with the block, and a reset of one end of a link alone is not supported. A ring reset leaves the core and its registers as they were.
+
+The reset pins have no clock outside the block. The constraints bound each from its pin to the first synchroniser stage by one period of its domain (941 ps for ``rst_n`` and 4.0 ns for ``ring_rst_n``) and do not check hold on them. The chip's reset distribution should meet the same bound.
+
+Migration link start-up
+-----------------------
+
+Each sender on a link holds a credit count that starts at zero after its reset, and it sends only while the count is above zero. Our receive buffer holds four flits. After our reset and the clear sweep, the block grants four credits on ``mig_in_credit``, one per cycle, and then one for every flit that it takes from the buffer.
+
+The network interface must wait at least 16 cycles after its own reset ends before it grants its first credit on ``mig_out_credit``. The two ends synchronise the shared ``rst_n`` separately and can leave reset up to two cycles apart, and a credit pulse that reaches the block while it is still in reset is lost. The protocol model shows that a delay of three cycles is the least that works at that skew, which leaves a margin of 13 cycles. Credits granted before a reset are void at both ends.
+
+Scan
+----
+
+The block has nine muxed-D scan chains, stitched by location after placement. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` polarity
+   * - 0, 1, 2, 4, 5, 6, 7
+     - ``clk``
+     - 928 each
+     - as shifted in
+   * - 3
+     - ``clk``
+     - 931
+     - inverted
+   * - 8
+     - ``ring_clk``
+     - 85
+     - inverted
+
+All 7,512 flops are on chains. No chain crosses between the clocks or ends on the first stage of a synchroniser. ``scan_en`` is held high while shifting, which also opens the clock gates, and low in functional use. The tester shifts both clocks at 200 MHz from separate sources, launches ``scan_in`` and strobes ``scan_out`` within the first 40% of the period (2.0 ns). Each chain ends on a reset flop, so ``scan_out`` is known once reset has been held for one clock. ``make check-scan`` traces the chains on the final netlist and shifts each of them in simulation.
+
+Timing at the ports
+-------------------
+
+The budgets outside the block are 376 ps for the force and position streams, 518 ps for the migration links and 2.0 ns for the register ring, counted from the mean clock arrival, with a minimum of zero. The table gives the worst slack of the paths between each interface's pins and their registers, taken from sign-off's worst path to each endpoint in the functional mode, with 5% OCV and the block's extracted parasitics. The scan rows are from shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Direction
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Setup at FF (ps)
+     - Hold at FF (ps)
+   * - force streams
+     - in
+     - 168.9
+     - 33.7
+     - 363.8
+     - 9.0
+   * - force streams
+     - out
+     - 230.0
+     - 213.8
+     - 372.2
+     - 106.2
+   * - position stream
+     - in
+     - 46.0
+     - 94.8
+     - 228.8
+     - 46.8
+   * - position stream
+     - out
+     - 160.1
+     - 162.0
+     - 347.8
+     - 80.0
+   * - migration links
+     - in
+     - 88.1
+     - 22.6
+     - 253.9
+     - 5.2
+   * - migration links
+     - out
+     - 119.8
+     - 105.2
+     - 261.6
+     - 45.1
+   * - register ring
+     - in
+     - 1308.8
+     - 48.3
+     - 1648.7
+     - 17.3
+   * - register ring
+     - out
+     - 1788.2
+     - 132.2
+     - 1878.9
+     - 62.7
+   * - scan (shift mode)
+     - in
+     - 2670.1
+     - 49.8
+     - 2828.7
+     - 9.1
+   * - scan (shift mode)
+     - out
+     - 2661.2
+     - 118.8
+     - 2787.9
+     - 56.1
+
+The block's worst setup path is inside it (+6.1 ps at SS, into ``g_one_lane.u_lane0.state_ce[0]``). Its worst hold is at a port, +5.2 ps at FF from ``mig_in_data[249]``, and the next smallest port margins are the force stream inputs (+9.0 ps from ``fast_tvalid``) and the scan inputs (+9.1 ps from ``scan_in[7]``).
+
+Flat timing at the chip level has read hold inside a block 4 to 6 ps worse than the block alone. The timing ECO therefore mends hold to +5 ps at FF where a swap can, and the block keeps that target. A flat run should be read first for hold at FF at the migration, force stream and scan inputs. Read 4 to 6 ps worse, they would come out between about -1 ps (``mig_in_data[249]``) and +5 ps. Where they are worse than that, the integrator should first check the clock at the block's pin. The block was timed with ``clk`` driven by a ``BUFx4_ASAP7_75t_R``, and a slower edge from the chip's tree changes the insertion delay and with it the hold at the port registers. The flat run must also read the block's SPEF. A hold reading more than 6 ps below the block's figure should be traced to the clock or the parasitics before the block is changed.
 
 Neighbour rules
 ---------------
@@ -48,13 +264,71 @@ Neighbour rules
 * The receiver of the position stream must never make ``pos_tready`` wait for ``fast_tready`` or ``slow_tready``.
 * The force pipelines deliver one fast step after every pass that sends positions, and one slow step for the positions sent just before each boundary pass and before the stop pass.
 * The network interface sends exactly one end marker per boundary, never runs more than one marker ahead, and drains its receive buffer whatever the state of its own sending.
-* The ring master enumerates the ring after every ring reset and retries any access that is answered not ready.
+* The network interface waits 16 cycles after its reset before its first credit (see Migration link start-up).
+* The ring master enumerates the ring after every ring reset, starts no frame before the third ``ring_clk`` edge after it, and retries any access that is answered not ready.
 
 Power
 -----
 
-For the static IR-drop check each SRAM is counted at its specified power (6 mW for the 256x256 state SRAM and 3 mW for the 128x64 register file). The specification allows 3% of drop per rail in all. The chip grid and the bumps take part of that, so the share left for the block is set by the chip floorplan and is not fixed here.
+The block draws 102.3 mW at TT on the sustained workload in the functional mode, about 3.9 W/mm2 over its outline. The SRAM macros are modelled only by the kit's abstract LEF and a typical Liberty view, and this figure and the IR drop below are estimates. For the IR-drop analysis each SRAM is counted at the power that its Liberty view gives plus its specified figure (6 mW for a 256x256 state SRAM and 3 mW for a 128x64 register file). That is 88.8 mW for the ten macros, against 36 mW at the specified figures alone, which keeps the result on the safe side.
 
-The block is fed by flip-chip bumps landing on its M9 straps. The analysis assumes a bump every 50 um in x and y for each rail, with the VSS bumps 25 um off the VDD bumps in both directions and the first VDD bump at (18, 46.55) um from the die's lower-left corner. Each bump is a 16 um pad. A bump map that leaves a point of the core farther from its nearest bump of each rail than this one (about 35 um) needs the drop analysed again.
+.. list-table::
+   :header-rows: 1
 
-The M8 and M9 straps are 2 um wide at a pitch of 6 um, alternating VDD and VSS, so the bumps can land almost anywhere. The sign-off analysis counts about 4 W/mm2 (run 04), so the drop is mostly in the lateral spreading on M7 to M9.
+   * - Rail
+     - Static IR drop
+     - Worst point
+   * - VDD
+     - 2.66% (18.6 mV)
+     - ``sram_clock_buffer_12`` at (49.8, 3.0) um
+   * - VSS
+     - 2.37% (16.6 mV)
+     - ``u_acc_fast.acc_even_lo.u_macro`` at (9.3, 123.2) um
+
+The specification allows 3% of drop per rail in all. The analysis feeds the block at its bumps with ideal supplies. The drop in the chip grid and the bumps adds to these figures, and the block leaves 0.34% of the budget on VDD and 0.63% on VSS to the chip level.
+
+The analysis assumes flip-chip bumps that land on the M9 straps. Each rail has a bump every 50 um in x and y, with the VSS bumps 25 um off the VDD bumps in both directions. The first VDD bump is at (18, 46.55) um from the die's lower-left corner and the first VSS bump at (43, 21.55) um, which gives eight VDD and nine VSS bumps over the block. Each bump is a 16 um pad. Inside the bump array no point is farther than about 35 um from a bump of each rail. At the die edges the farthest points are 52 um from a VDD bump (on the south edge) and 49 um from a VSS bump (on the west edge), and the worst drop of each rail lies near those edges. A bump map that leaves any point of the core farther from its nearest bump of a rail than this one needs the drop analysed again.
+
+Because the M8 and M9 straps are nearly solid, the bumps can land almost anywhere on the block, and most of the drop is in the lateral spreading on M7 to M9.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into ``build/views/``, and ``make check-views`` reads them back as the chip level would. Both are part of ``make signoff``. The views are taken from the flow variant ``eco`` unless ``RESULTS_VARIANT`` names another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - layout
+     - ``pamplonita.gds``
+     - copy of the final GDS
+   * - abstract
+     - ``pamplonita.lef``
+     - ``write_abstract_lef``, then edited
+   * - timing, SS and FF
+     - ``pamplonita_ss.lib``, ``pamplonita_ff.lib``
+     - ``write_timing_model``, one corner a session, then edited
+   * - netlist
+     - ``pamplonita.v``
+     - copy of the final netlist
+   * - parasitics
+     - ``pamplonita.spef``
+     - copy of the final SPEF
+   * - constraints
+     - ``pamplonita_func.sdc``, ``pamplonita_shift.sdc``
+     - the flow's SDC with every port delay resolved on the final tree
+
+The abstract has the clock pins marked as clocks and obstructions over the whole outline on M1 to M8. The abstract writer puts the M8 straps into the supply pins and an obstruction on M9. The M8 shapes are moved into the M8 obstruction and the M9 obstruction is dropped, which leaves the M9 straps as the only supply pins, open for the chip grid.
+
+Each Liberty view is written in a session that loads only its own corner, because a session with both corners gave the fast view the slow clock-to-output. The model is built from the functional SDC without its driving cells. The timer counts an input's driving cell into each arc from that input (35 ps on clock-to-output at SS in run 04), and the chip would count its driver a second time. The case analysis on ``scan_en`` and the exceptions on the reset pins are left out as well, which gives ``scan_en``, ``rst_n`` and ``ring_rst_n`` setup and hold arcs like the other inputs. The handed-off SDC keeps all three. With the clock source latency at zero, the arcs carry the insertion delay of the tree. The model's area is replaced by the outline and the supplies become ``pg_pin`` groups. Each input gets the slew limit of the kit cell pin behind it, and each output the capacitance limit of its driver less the block's wire and pins on the net.
+
+There is one SPEF, because the kit's extraction rules hold one process corner. Sign-off extracts the same wire capacitance (67.8 pF in all) at SS, TT and FF.
+
+The SDC views stand alone. The flow's SDC counts port delays from a register near the mean clock arrival, which only a session with the block's tree can resolve. ``make views`` times the final layout once for each mode and corner, records the arrival of each reference register and checks that the port delays land on it. It then writes each delay as a plain number from the clock edge at the clock pin, the maximum from SS and the minimum from FF, rounded outward to 0.1 ps. A maximum is exact at SS and a minimum at FF, since the tree's arrival differs between the corners. The header names the flow variant, the sha256 checksum of ``pamplonita.v`` that the delays belong to, and the mean arrival and reference register of each clock at SS and at FF.
+
+``make check-views`` checks that the views are all present and hold no path, date, host or user, that the GDS has one top cell with the outline's extent, that the netlist links, and that each driver with a load has parasitics. It compares the LEF's size, pins, directions, edges and layers with the netlist and the specification's floorplan, and checks the supply pins on M9 alone and the obstructions. For each Liberty view it checks the area, the supply pins, and the direction, capacitance, limit and arcs of each pin. Each SDC must read on the Liberty at both corners without warnings, name the netlist's checksum and hold no reference to the installation.
+
+Run 08 wrote its views with an earlier version of these scripts, which copied the flow's SDC unchanged and left the M8 straps in the supply pins, and it did not run ``make check-views``. The views described here have not yet been written from run 08's layout.

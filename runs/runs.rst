@@ -105,3 +105,12 @@ Each run that decided something, with its record in this folder. Slack is at the
      - 0
      - 7,469
      - 56,390
+   * - 08, clean make signoff with the ECO inside it (sign-off figures of the final layout)
+     - GDS, ECO and a whole sign-off (FAIL on clocks)
+     - +6.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 7,071
+     - 50,095
