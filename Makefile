@@ -157,14 +157,18 @@ bench:
 
 # Full sign-off from a clean build
 # The flow routes the block, sign-off's timing group times it, the ECO mends what is left, and the ECO's
-# layout is the one that the views, the whole sign-off run and the project's scripts judge.
+# layout is the one that the views, the project's scripts and the whole sign-off run judge. The sign-off
+# verdict is the last line, unless one of the project's scripts failed, which is then said after it.
 signoff:
 	rm -rf $(FLOW_WORK) $(VIEWS) $(ROUTED_SIGNOFF)
 	$(MAKE) final
 	$(MAKE) routed-timing
 	$(MAKE) eco
 	$(MAKE) views
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; $(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; exit $$status
+	scripts=0; $(MAKE) -k $(SIGNOFF_SCRIPTS) || scripts=1; \
+	  verdict=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || verdict=1; \
+	  if [ $$scripts -ne 0 ]; then echo "make signoff: one of $(SIGNOFF_SCRIPTS) failed (see above)"; exit 1; fi; \
+	  exit $$verdict
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
