@@ -96,16 +96,20 @@ routed-timing:
 
 # Timing ECO on the routed block
 # Threshold-voltage swaps against the routed block's misses, timed from sign-off's parasitics and effective
-# constraints, one corner a session: setup at SS, hold at FF in both modes, and setup again. The result is
-# the flow variant eco, with its own final report, netlist, SPEF and GDS.
+# constraints, one corner a session: port registers' leaf clock buffers at SS, setup at SS, hold at FF in
+# both modes, and setup again. The result is the flow variant eco, with its own final report, netlist,
+# SPEF and GDS.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/pamplonita/eco
 ECO_TIMING = $(abspath $(ROUTED_SIGNOFF))
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(ROUTED)/1_2_yosys.v $(ROUTED)/2_floorplan.odb $(ROUTED)/scan_chains.txt $(ECO_RESULTS)/
+	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_0_clock CORNERS=slow ECO_STEP=clock \
+	  ECO_IN=$(ROUTED)/6_final.odb ECO_OUT=$(ECO_RESULTS)/eco_0_clock.odb \
+	  ECO_SPEF=$(ECO_TIMING)/parasitics/SS.spef ECO_SDC=$(ECO_TIMING)/timing/func/SS/effective.sdc
 	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_1_setup CORNERS=slow ECO_STEP=setup \
-	  ECO_IN=$(ROUTED)/6_final.odb ECO_OUT=$(ECO_RESULTS)/eco_1_setup.odb \
+	  ECO_IN=$(ECO_RESULTS)/eco_0_clock.odb ECO_OUT=$(ECO_RESULTS)/eco_1_setup.odb \
 	  ECO_SPEF=$(ECO_TIMING)/parasitics/SS.spef ECO_SDC=$(ECO_TIMING)/timing/func/SS/effective.sdc
 	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_2_hold CORNERS=fast ECO_STEP=hold \
 	  ECO_IN=$(ECO_RESULTS)/eco_1_setup.odb ECO_OUT=$(ECO_RESULTS)/eco_2_hold.odb \

@@ -40,6 +40,59 @@ proc swap {cell master why} {
   return 1
 }
 
+# Port registers onto the mean clock arrival
+# Port budgets count from the mean arrival of all registers, and the gated branches land late, so the
+# ungated port registers on the east edge came out early (53 ps at SS in run 10, against 5% of the
+# period). The leaf buffer of a port register more than 35 ps off the mean is swapped a threshold
+# voltage slower (or faster, if late), and then its parent too if that was not enough.
+proc clock_offsets {} {
+  set registers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDFH* [get_property $cell ref_name]]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne "clk"} continue
+    set mid [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    dict set registers [get_full_name $cell] $mid
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+  set ports {}
+  foreach path_end [find_timing_paths -from [get_ports {fast_* slow_* pos_* mig_*}] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend ports [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+  }
+  foreach path_end [find_timing_paths -to [get_ports {fast_* slow_* pos_* mig_*}] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ports [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
+  }
+  set offsets {}
+  foreach register [lsort -unique $ports] {
+    if {[dict exists $registers $register]} {
+      dict set offsets $register [expr {[dict get $registers $register] - $mean}]
+    }
+  }
+  return $offsets
+}
+
+proc clock_driver {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+    return [get_cells -of_objects $driver]
+  }
+  return ""
+}
+
+proc report_offsets {offsets when} {
+  set worst 0.0
+  set worst_register ""
+  dict for {register offset} $offsets {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_register $register
+    }
+  }
+  utl::report [format "ECO: port registers %s, worst %+.1f ps off the mean at %s" $when [expr {1000 * $worst}] $worst_register]
+}
+
 # Hold is mended to a few picoseconds above zero, since flat timing at the chip level read hold inside a
 # block 4 to 6 ps worse than the block alone.
 set step $::env(ECO_STEP)
@@ -53,6 +106,27 @@ for {set round 1} {$round <= 5} {incr round} {
         if {[string match fake* $master] || [string match ICG* $master]} continue
         incr swaps [swap $cell [twin $master SL] "setup [format %.1f [expr {1000 * [get_property $path_end slack]}]] ps"]
       }
+    }
+  } elseif {$step eq "clock"} {
+    set offsets [clock_offsets]
+    if {$round == 1} {
+      report_offsets $offsets before
+    }
+    dict for {register offset} $offsets {
+      if {abs($offset) <= 0.035} continue
+      set vt [expr {$offset < 0 ? "R" : "SL"}]
+      set buffer [clock_driver $register/CLK]
+      for {set level 1} {$level < $round && $buffer ne ""} {incr level} {
+        set buffer [clock_driver [get_full_name $buffer]/A]
+      }
+      if {$buffer eq "" || ![string match BUF* [get_property $buffer ref_name]]} continue
+      set master [get_property $buffer ref_name]
+      incr swaps [swap [get_full_name $buffer] [twin $master $vt] "clock [format %+.1f [expr {1000 * $offset}]] ps"]
+    }
+    if {$round == 2} {
+      utl::report "ECO: clock round 2, $swaps cells swapped"
+      report_offsets [clock_offsets] after
+      break
     }
   } else {
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
