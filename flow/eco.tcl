@@ -43,7 +43,7 @@ proc swap {cell master why} {
 # Port registers onto the mean clock arrival
 # Port budgets count from the mean arrival of all registers, and the gated branches land late, so the
 # ungated port registers on the east edge came out early (53 ps at SS in run 10, against 5% of the
-# period). The leaf buffer of a port register more than 35 ps off the mean is swapped a threshold
+# period). The chain ends count too, since the scan ports have a delay in the functional mode. The leaf buffer of a port register more than 35 ps off the mean is swapped a threshold
 # voltage slower (or faster, if late), and then its parent too if that was not enough.
 proc clock_offsets {} {
   set registers {}
@@ -57,11 +57,11 @@ proc clock_offsets {} {
   }
   set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
   set ports {}
-  foreach path_end [find_timing_paths -from [get_ports {fast_* slow_* pos_* mig_*}] -path_delay max \
+  foreach path_end [find_timing_paths -from [get_ports {fast_* slow_* pos_* mig_* scan_in* scan_out*}] -path_delay max \
       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     lappend ports [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
   }
-  foreach path_end [find_timing_paths -to [get_ports {fast_* slow_* pos_* mig_*}] -path_delay max \
+  foreach path_end [find_timing_paths -to [get_ports {fast_* slow_* pos_* mig_* scan_in* scan_out*}] -path_delay max \
       -group_path_count 100000 -endpoint_path_count 1] {
     lappend ports [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
   }
