@@ -114,3 +114,12 @@ Each run that decided something, with its record in this folder. Slack is at the
      - 0
      - 7,071
      - 50,095
+   * - 10, clean make signoff, continued from the ECO stage (sign-off figures of the final layout)
+     - GDS, ECO and a whole sign-off (PASS)
+     - +11.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 7,077
+     - 50,147

@@ -1,44 +1,48 @@
 # Pamplonita-INT
 
-Pamplonita-INT is the RESPA integrator and atom-migration block of a molecular dynamics ASIC. One copy holds the atoms of one home cell: it adds up the bonded (fast) and long-range (slow) forces as they stream in, integrates velocities and positions with a multiple-time-step schedule, streams the new positions back to the force pipelines and exchanges atoms that leave or enter the cell with the network. It is one flat ASAP7 macro with a 941 ps core clock, about 50,000 standard cells and ten SRAM macros, and the chip carries 24 copies.
+Pamplonita-INT is the RESPA integrator and atom-migration block of a molecular dynamics ASIC. One copy holds the atoms of one home cell: it adds up the bonded (fast) and long-range (slow) forces as they stream in, integrates velocities and positions with a multiple-time-step schedule, streams the new positions back to the force pipelines and exchanges atoms that leave or enter the cell with the network. It is one flat ASAP7 macro of 183.924 x 141.480 um with a 941 ps core clock, about 50,000 standard cells and ten SRAM macros, and the chip carries 24 copies.
 
-![Routed pamplonita, run 07 after the ECO: SRAMs dark, flip-flops coloured by unit, other cells grey](runs/07_eco_routed.png)
+![Routed pamplonita, run 10: SRAMs dark, flip-flops coloured by unit, other cells grey](runs/10_routed.png)
 
-The block is **signed off**: `signoff run signoff/pamplonita.toml -D variant=eco` ends in SIGNOFF PASS on the layout of run 07 after `make eco`, with an empty pending list, and the project's own scripts pass on it. `make signoff` alone, from a clean checkout, reaches GDS and a whole sign-off (runs 05, 06 and 07) and leaves four setup endpoints at -6.6 ps and three hold endpoints at -1.6 ps, which the ECO's threshold-voltage swaps close (runs/, run 07). The RTL is frozen.
+This is release 1.0. Its layout is run 10's, and sign-off of that layout ends in **SIGNOFF PASS** with an empty pending list, the release bars included, while the project's own scripts pass on it. Run 10 was a `make signoff` from a clean checkout of commit 1671646. Its routed block missed port-register skew at SS (52.8 ps against 47.05 ps), so the ECO gained a first step that swaps the threshold voltage of those registers' clock buffers, and the run went on from the ECO stage on the same routed database, with the scripts of commit 4bdae28 (runs/, run 10). A whole `make signoff` from a clean checkout of the release commit has not yet been run. It should rebuild the same layout, since synthesis, placement and the clock tree came out exactly alike in runs 08 and 10 at the same thread count, but that is not shown yet.
 
 ## Targets and results
 
-All figures are from the sign-off of run 07 after the ECO unless the source says otherwise.
+Every figure is from run 10's final layout (the routed block after the scripted timing ECO), signed off at commit e52afa3, unless the source says otherwise.
 
 | Target (specification) | Result | Source |
 | --- | --- | --- |
-| core clock 941 ps at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 28 ps | +0.9 ps at SS (+142.8 ps at TT, +221.0 ps at FF), extracted parasitics | run 07, ECO |
-| hold at FF, uncertainty 8 ps | +0.1 ps at FF, +6.5 ps at TT, +18.3 ps at SS | run 07, ECO |
-| ring clock 250 MHz, scan shift 200 MHz | met in both modes (shift setup +2.35 ns) | run 07, ECO |
-| port budgets 376 ps, 518 ps, 2.0 ns | met; port-register skew 46.7 ps against the sign-off bar of 47.05 ps | run 07, ECO |
+| core clock 941 ps at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 28 ps | +11.4 ps at SS (+192.5 ps at TT, +243.4 ps at FF), extracted parasitics | sign-off, slack |
+| hold at FF, uncertainty 8 ps | +6.7 ps at FF, +10.4 ps at TT, +13.8 ps at SS | sign-off, slack |
+| ring clock 250 MHz, scan shift 200 MHz | met in both modes (shift setup +2.31 ns) | sign-off, slack |
+| port budgets 376 ps, 518 ps, 2.0 ns | met; port-register skew 38.5 ps at SS, 30.0 ps at TT, 26.2 ps at FF against sign-off's 47.05 ps | sign-off, slack and clocks |
 | one packet per cycle on each force stream | `bench_force_stall_cycles` = 0 | bench run `workload` |
-| bit-exact state for k = 1, 2, 4, 8 | every position step and the final state match the reference model, on RTL and both netlists | bench, gatesim |
-| SLVT at most 35% of cells | 4.6% of the routed cells | `scripts/physical_targets`, run 07, ECO |
-| starting utilisation 56% | 56.27% at the floorplan | `scripts/physical_targets`, run 07 |
-| outline 1.3:1 | 183.924 x 141.480 um, 1.300, fixed at RTL freeze | run 07 |
-| signals on M1 to M7, M8 and M9 power | met, no router or DRC violation | run 07, ECO |
-| static IR drop within 3% per rail | 2.82% (VDD), 2.39% (VSS), with each SRAM at its Liberty power plus the specified figure | run 07, ECO |
-| clock slew (sign-off: 60 ps at the registers' clock pins, TT) | 47.2 ps | run 07, ECO |
-| about 50,000 cells | 45,181 synthesized, 56,390 routed without taps and fill | run 07 |
+| bit-exact state for k = 1, 2, 4, 8 | every position step and the final state match the reference model, on RTL and both netlists | sign-off, bench and gatesim |
+| SLVT at most 35% of cells | 5.16% of the routed cells | `make check-physical` |
+| starting utilisation 56% | 56.06% at the floorplan | `make check-physical` |
+| outline 1.3:1 | 183.924 x 141.480 um, 1.300, fixed at RTL freeze | sign-off, goals |
+| signals on M1 to M7, M8 and M9 power | met, 0 router violations, 0 DRC violations | sign-off, routing and drc |
+| static IR drop within 3% per rail | 2.66% (VDD), 2.37% (VSS), with each SRAM at its Liberty power plus the specified figure | sign-off, ir |
+| clock slew (sign-off: 60 ps at the registers' clock pins, TT) | 52.6 ps | sign-off, clocks |
+| clock-path transition 120 ps at every tree pin (the SDC's) | 102.9 ps at SS, 89.6 ps at TT, 84.8 ps at FF | `make check-physical` |
+| about 50,000 cells | 45,178 synthesized, 50,147 routed without taps and fill | sign-off, size and placement |
 
 ## Status
 
-Closed: the specification and interface, the design review table, the Murphi models of the migration link and the accumulate pipeline, the reference model, the full RTL with one kick lane, the self-checking bench (nine runs, mutants 30 of 30 and 20 of 20, coverage 99.3% of lines and 98.8% of branches), the floorplan, power grid, scan insertion, clock tree, routing, GDS, the timing ECO and the hand-off views. The project's own scripts pass on the ECO's layout: scan shift through all nine chains, the four-state reset simulation, utilisation, outline, SLVT, and the clock tree figures at each corner in both modes.
+Closed: the specification and interface (with the outcome wherever requests meet), the design review table, the Murphi models of the migration link and the accumulate pipeline, the reference model, the full RTL with one kick lane, the self-checking testbench (eleven runs, including each reset alone in mid-traffic, at its minimum length and in each cycle of a ring transfer, and the collisions; mutants 30 of 30 and 20 of 20, coverage 99.3% of lines and 98.8% of branches), the floorplan, power grid, scan insertion, clock tree, routing, GDS, the timing ECO inside `make signoff`, and the hand-off views with their own read-back check. Each violation class of run 07 was worked at its cause (runs/, runs 08 and 10): the migration inputs' setup miss came from leaf buffers at the end of long wires, the hold buffers fell from 9,983 to about 4,300, and every clock-tree pin is now under a 120 ps transition that `make check-physical` checks.
 
-Known weaknesses, none of them a sign-off miss:
+Known weaknesses:
 
-- The margins are thin: +0.9 ps of setup and +0.1 ps of hold. Flat timing at the chip level can read hold a few ps worse than the block alone, so the chip's first flat run should be read for hold at the block's ports and scan paths.
-- The IR drop is 2.82% against 3%, at the four fast register files in the north-west corner, and it assumes the bump map in the integration notes.
-- Sign-off counts each SRAM at its Liberty power plus the specified figure (88.8 mW for the ten macros), not at the specified figure alone (36 mW), so the IR result is on the safe side.
-- Inside the clock tree, a few nets that carry a hung clock gate or SRAM buffer on a long wire have slews up to 213 ps at SS. The SDC sets no clock slew limit, and sign-off judges only the registers' clock pins.
-- `make signoff` does not yet run the ECO itself: `make eco`, then `signoff run signoff/pamplonita.toml -D variant=eco`, and the own checks with `RESULTS_VARIANT=eco`, were run by hand on run 07's build.
+- No single `make signoff` from a clean checkout has yet given SIGNOFF PASS: run 10 passed after its ECO stage was changed and rerun on the same routed database.
+- The port registers stand within 8.6 ps (38.5 ps at SS) of sign-off's 47.05 ps only through the ECO's clock buffer swaps. The gated branches land 30 to 50 ps after the ungated registers when the gates are hung, which pulls the mean late, and two attempts to hang them again did not converge (runs/, run 08).
+- Hold at FF is +6.7 ps after the ECO, and flat timing at the chip level can read hold a few ps worse than the block alone. The tightest hold paths are at the force and migration inputs (integration notes, Timing at the ports).
+- The IR drop is 2.66% against 3%, on the south edge 43 um from the nearest VDD bump row of the assumed bump map, which sets it.
+- Sign-off counts each SRAM at its Liberty power plus the specified figure (88.8 mW for the ten macros), not at the specified figure alone (36 mW), so the IR result is on the safe side. The locked `cells` limit of 100,000 is twice the specification's 50,000.
+- Scan data inputs still take about 3,400 hold buffers, one for nearly every SI pin, because of the 15 ps hold margin. Stitching by clock leaf was not tried.
+- The SDC views resolve each port's maximum delay at SS and its minimum at FF, so each figure is exact at its own corner only, and the Liberty views carry no OCV derates.
+- Mutant 97 (`migrate_in.sv`) is taken as equivalent by reasoning; the tool sets it aside.
 
-RTL freeze: the RTL is frozen as it stood for run 05. Any later RTL change needs a reason from a report, a review or a failing test, recorded in runs/ (see the specification, RTL freeze). No RTL change has been made since.
+RTL freeze: the RTL is frozen as it stood for run 05. Any later RTL change needs a reason from a report, a review or a failing test, recorded in runs/ (see the specification, RTL freeze). No RTL change has been made since; the accumulate loop has +130.7 ps at SS on run 10's layout, so its adder stays.
 
 ## Using the repository
 
@@ -50,17 +54,20 @@ It runs the reference model tests, the Murphi models (installing Debian's `rumur
 
 | Command | What it does |
 | --- | --- |
+| `make signoff` | clean rebuild: flow to GDS (variant `base`), sign-off's timing group on the routed block (`make routed-timing`), the timing ECO (`make eco`, variant `eco`), the views, the project's own scripts, and `signoff run signoff/pamplonita.toml` on the final layout, recording its figures in runs/signoff.csv; about 100 minutes at `NUM_CORES=8` |
 | `make place`, `make cts`, `make route`, `make final` | flow stages, each keeping its database under `build/flow` |
-| `make views` | GDS, LEF, Liberty (SS and FF), netlist, SPEF and SDC in `build/views` |
-| `make eco` | threshold-voltage swaps on the routed block against the last sign-off's misses, as the flow variant `eco`; then `signoff run signoff/pamplonita.toml -D variant=eco` and `make views check-scan check-physical check-reset-x-netlist RESULTS_VARIANT=eco` |
-| `make signoff` | clean rebuild to GDS and the views, then `signoff run` (recording its figures in runs/signoff.csv) and the project's own checks; about 90 minutes at `NUM_CORES=8` |
+| `make views` | GDS, LEF, Liberty (SS and FF), netlist, SPEF and the SDC of each mode in `build/views`, from the final layout |
+| `make check-views` | reads every view back in OpenROAD and OpenSTA and checks it against the outline, the pin edges, the arcs and limits |
 | `make model` | the Murphi models (`formal/`) |
 | `python3 model/test_model.py` | reference model tests |
 | `scripts/reset_x_check rtl` | four-state reset simulation in Icarus (`make check-reset-x-netlist` on the final netlist) |
 | `make check-scan` | scan shift through every chain of the final netlist |
-| `make check-physical` | utilisation, outline, SLVT share, and clock slew, skew and insertion at each corner and mode |
-| `make selftest-scripts` | each of the three scripts above failing on bad inputs |
+| `make check-physical` | utilisation, outline, SLVT share, and the clock-tree transition, skew and insertion at each corner and mode |
+| `make selftest-scripts` | each of the own scripts failing on bad inputs |
 | `scripts/power_sources.tcl` | the IR-drop feed points of `signoff/pamplonita.toml`, from a floorplan database |
+| `scripts/hold_buffers.tcl` | a database's hold buffers counted by what they protect |
+
+The text views of the release (LEF, both Liberty files, both SDC files) are committed in `views/`, written by `make views`, and sign-off's `rebuilt` check compares them with a fresh build. The GDS, netlist and SPEF are built, and their checksums are in the release record (runs/, release 1.0).
 
 `build/` should be a link to a cache folder, so that a checkout starts empty.
 
@@ -71,7 +78,7 @@ The project needs the installed `signoff` command (version 1.6d), which is its s
 ## Documents
 
 - doc/specification.rst: the design, its pipelines, memories, clocks, floorplan and sizes
-- doc/interface.rst: ports, formats, passes, migration, registers and resets
-- doc/integration.rst: what the chip and the neighbours must provide
+- doc/interface.rst: ports, formats, passes, migration, registers, resets and where requests meet
+- doc/integration.rst: what the chip and the neighbours must provide, and how the views were made
 - doc/design_review.rst: faults found in the plan and the tests that cover them
-- runs/: the run table and the records of the runs that decided something
+- runs/: the run table, the records of the runs that decided something, and the release record
