@@ -3,7 +3,7 @@ Pamplonita-INT integration notes
 
 The chip carries 24 copies of ``pamplonita``, one per home cell. Each copy is a flat hard macro of 183.924 x 141.480 um with its own clock trees and power grid. It takes two asynchronous clocks and two resets, faces the force pipelines on the west and the network interface on the east, and is fed from the bumps through its M9 straps. The port and register behaviour is specified in the interface document (Pamplonita-INT interface), and this note covers what the chip level and the neighbouring blocks must provide.
 
-The figures below come from run 08, a ``make signoff`` from a clean checkout, and are measured on its final layout (the ECO's flow variant ``eco``). Run 08 did not pass sign-off. Its clock check failed on the balance of a few port registers and on one register clock pin (see Clocks), and ``make check-physical`` failed on the transition inside the ``clk`` tree. Every other check of the sign-off run and the project's scan and reset checks passed.
+The figures below come from run 10 and are measured on its final layout (the ECO's flow variant ``eco``). Run 10 is a ``make signoff`` from a clean checkout. After its routed timing, a first step was added to the ECO. It swaps the threshold voltage of the leaf clock buffer of each port register more than 35 ps off the mean clock arrival, scan chain ends included, and then of that buffer's parent where the first swap is not enough. The run then went on from the ECO on the same routed database, through ``make views``, the project's scripts and the sign-off run. The sign-off run gave SIGNOFF PASS, and the project's reset, scan, physical and views checks all passed. An earlier continuation, whose ECO left out the scan chain ends, failed the clock check on four of them.
 
 Pins
 ----
@@ -88,38 +88,38 @@ The port budgets count from the mean clock arrival at the block's registers, and
      - Worst port register offset from the mean (ps)
    * - ``clk``
      - SS
-     - 180.9 to 349.3
-     - 263.8
-     - 69.0
+     - 187.6 to 343.5
+     - 266.0
+     - 38.5
    * - ``clk``
      - TT
-     - 133.7 to 255.8
-     - 192.4
-     - 48.7
+     - 138.2 to 251.8
+     - 193.2
+     - 30.0
    * - ``clk``
      - FF
-     - 107.5 to 205.4
+     - 110.6 to 202.9
      - 153.4
-     - 38.1
+     - 26.2
    * - ``ring_clk``
      - SS
-     - 54.3 to 70.0
-     - 61.7
-     - 1.9
+     - 54.3 to 70.4
+     - 61.9
+     - 2.0
    * - ``ring_clk``
      - TT
-     - 39.6 to 51.6
-     - 45.2
-     - 1.9
+     - 39.6 to 52.0
+     - 45.4
+     - 2.1
    * - ``ring_clk``
      - FF
-     - 31.6 to 41.7
-     - 36.3
-     - 2.0
+     - 31.5 to 42.1
+     - 36.4
+     - 2.2
 
-The insertion delays are read by ``make check-physical`` at every register clock pin in the functional mode, the earliest with the early OCV derate and the latest with the late one. In shift mode the latest ``clk`` arrival is lower (332.8 ps at SS, 249.0 ps at TT and 203.6 ps at FF), and the other figures are the same. The mean arrivals and offsets are from sign-off.
+The insertion delays are read by ``make check-physical`` at every register clock pin in the functional mode, the earliest with the early OCV derate and the latest with the late one. In shift mode the latest ``clk`` arrival is lower at SS and TT (331.0 ps and 247.5 ps), and the other figures are the same. The mean arrivals and offsets are from sign-off.
 
-Sign-off holds the port registers of ``clk`` to 47.05 ps from the mean. In run 08 three of the 890 are beyond that at SS and one at TT, the worst being ``u_migrate_out.mig_out_valid``, 69.0 ps early at SS. The port timing below counts each register at its actual arrival, so the early launch of ``mig_out_valid`` is already in its hold figure. The same run has one register clock pin at 68.8 ps of transition at TT against sign-off's 60 ps, and 159.0 ps inside the ``clk`` tree at SS against the 120 ps of the constraints.
+Sign-off holds the port registers of ``clk`` to 47.05 ps from the mean. In run 10 all 890 are within that at every corner. The worst is ``u_acc_slow.sum[48]``, the first flop of scan chain 2 behind ``scan_in[2]``, 38.5 ps late at SS. The port timing below counts each register at its actual arrival, so this late capture is already in the scan input figures. The worst clock transition in the same run is 52.6 ps at a register clock pin at TT, against sign-off's 60 ps, and 102.9 ps inside the ``clk`` tree at SS, against the 120 ps of the constraints.
 
 Resets
 ------
@@ -195,68 +195,68 @@ The budgets outside the block are 376 ps for the force and position streams, 518
      - Hold at FF (ps)
    * - force streams
      - in
-     - 168.9
-     - 33.7
-     - 363.8
-     - 9.0
+     - 152.3
+     - 38.1
+     - 356.5
+     - 11.0
    * - force streams
      - out
-     - 230.0
-     - 213.8
-     - 372.2
-     - 106.2
+     - 214.4
+     - 209.9
+     - 356.0
+     - 105.1
    * - position stream
      - in
-     - 46.0
-     - 94.8
-     - 228.8
-     - 46.8
+     - 53.3
+     - 91.2
+     - 243.4
+     - 46.6
    * - position stream
      - out
-     - 160.1
-     - 162.0
-     - 347.8
-     - 80.0
+     - 162.2
+     - 157.0
+     - 347.5
+     - 78.7
    * - migration links
      - in
-     - 88.1
-     - 22.6
-     - 253.9
-     - 5.2
+     - 107.2
+     - 32.6
+     - 256.8
+     - 6.7
    * - migration links
      - out
-     - 119.8
-     - 105.2
-     - 261.6
-     - 45.1
+     - 102.4
+     - 141.0
+     - 257.4
+     - 61.9
    * - register ring
      - in
-     - 1308.8
-     - 48.3
-     - 1648.7
-     - 17.3
+     - 1309.6
+     - 48.0
+     - 1648.8
+     - 17.1
    * - register ring
      - out
-     - 1788.2
-     - 132.2
-     - 1878.9
-     - 62.7
+     - 1786.8
+     - 132.1
+     - 1878.2
+     - 62.5
    * - scan (shift mode)
      - in
-     - 2670.1
-     - 49.8
-     - 2828.7
-     - 9.1
+     - 2666.7
+     - 43.5
+     - 2827.7
+     - 12.0
    * - scan (shift mode)
      - out
-     - 2661.2
-     - 118.8
-     - 2787.9
-     - 56.1
+     - 2654.0
+     - 149.8
+     - 2794.6
+     - 68.9
 
-The block's worst setup path is inside it (+6.1 ps at SS, into ``g_one_lane.u_lane0.state_ce[0]``). Its worst hold is at a port, +5.2 ps at FF from ``mig_in_data[249]``, and the next smallest port margins are the force stream inputs (+9.0 ps from ``fast_tvalid``) and the scan inputs (+9.1 ps from ``scan_in[7]``).
+The block's worst setup path is inside it (+11.4 ps at SS, into ``g_one_lane.u_lane0.state_ce[0]``). Its worst hold is at a port, +6.7 ps at FF from ``mig_in_data[105]``, and the next smallest port margins are the force stream inputs (+11.0 ps from ``slow_tvalid``) and the scan inputs (+12.0 ps from ``scan_in[6]``).
 
-Flat timing at the chip level has read hold inside a block 4 to 6 ps worse than the block alone. The timing ECO therefore mends hold to +5 ps at FF where a swap can, and the block keeps that target. A flat run should be read first for hold at FF at the migration, force stream and scan inputs. Read 4 to 6 ps worse, they would come out between about -1 ps (``mig_in_data[249]``) and +5 ps. Where they are worse than that, the integrator should first check the clock at the block's pin. The block was timed with ``clk`` driven by a ``BUFx4_ASAP7_75t_R``, and a slower edge from the chip's tree changes the insertion delay and with it the hold at the port registers. The flat run must also read the block's SPEF. A hold reading more than 6 ps below the block's figure should be traced to the clock or the parasitics before the block is changed.
+Flat timing at the chip level has read hold inside a block 4 to 6 ps worse than the block alone. The timing ECO therefore mends hold to +5 ps at FF where a swap can, and the block keeps that target. A flat run should be read first for hold at FF at the migration, force stream and scan inputs. Read 4 to 6 ps worse, they would come out between about +1 ps (``mig_in_data[105]``) and +8 ps. Where they are worse than that, the integrator should first check the clock at the block's pin. The block was timed with ``clk`` driven by a ``BUFx4_ASAP7_75t_R``, and a slower edge from the chip's tree changes the insertion delay and with it the hold at the port registers. The flat run must also read the block's SPEF. A hold reading more than 6 ps below the block's figure should be traced to the clock or the parasitics before the block is changed.
 
 Neighbour rules
 ---------------
@@ -331,4 +331,4 @@ The SDC views stand alone. The flow's SDC counts port delays from a register nea
 
 ``make check-views`` checks that the views are all present and hold no path, date, host or user, that the GDS has one top cell with the outline's extent, that the netlist links, and that each driver with a load has parasitics. It compares the LEF's size, pins, directions, edges and layers with the netlist and the specification's floorplan, and checks the supply pins on M9 alone and the obstructions. For each Liberty view it checks the area, the supply pins, and the direction, capacitance, limit and arcs of each pin. Each SDC must read on the Liberty at both corners without warnings, name the netlist's checksum and hold no reference to the installation.
 
-Run 08 wrote its views with an earlier version of these scripts, which copied the flow's SDC unchanged and left the M8 straps in the supply pins, and it did not run ``make check-views``. The views described here have not yet been written from run 08's layout.
+Run 10 wrote the views described here from its final layout, and ``make check-views`` passed all 51 of its checks on them. The LEF's supply pins are the 30 VDD and 31 VSS straps on M9. The reserved bits 14:9 of ``fast_tdata`` and ``slow_tdata`` are not read by the netlist, so these 12 inputs have no arcs and no slew limit in the Liberty views. With the Liberty views and the flat SDCs, the check recorded a worst functional hold slack of +14.5 ps at FF and -52.0 ps at SS. Hold should be read at FF only, because the minimum delays are exact there and not at SS.
