@@ -24,6 +24,8 @@ Sign-off of that layout, ``signoff run signoff/pamplonita.toml -j 7 --record`` a
     PASS  rebuilt      5 of 5 items passed, 1 s
     SIGNOFF PASS pamplonita: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+With runs/signoff.csv committed from that run (commit 041b204), ``signoff run signoff/pamplonita.toml --release -j 7`` ended in ``SIGNOFF PASS pamplonita: 30 passed; not applicable: frozen, antenna, levels, faults`` in 13 minutes, with the record check passing on 20 figures.
+
 The project's scripts passed on the same layout::
 
     PASS reset_x_check netlist: outputs=9 unknown=0 core_samples=460 ring_samples=106 until_ns=439.9

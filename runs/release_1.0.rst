@@ -15,7 +15,7 @@ Release 1.0 is run 10's final layout (runs/, run 10), with the views that ``make
    * - sign-off
      - ``signoff run signoff/pamplonita.toml -j 7 --record`` at commit e52afa3, 14 minutes: ``SIGNOFF PASS pamplonita: 29 passed; not applicable: frozen, antenna, levels, faults, record``
    * - release sign-off
-     - RELEASE_LINE
+     - ``signoff run signoff/pamplonita.toml --release -j 7`` at commit 041b204, 13 minutes: ``SIGNOFF PASS pamplonita: 30 passed; not applicable: frozen, antenna, levels, faults``
 
 Views
 -----
