@@ -3,7 +3,7 @@ Pamplonita-INT integration notes
 
 The chip carries 24 copies of ``pamplonita``, one per home cell. Each copy is a flat hard macro of 183.924 x 141.480 um with its own clock trees and power grid. It takes two asynchronous clocks and two resets, faces the force pipelines on the west and the network interface on the east, and is fed from the bumps through its M9 straps. The port and register behaviour is specified in the interface document (Pamplonita-INT interface), and this note covers what the chip level and the neighbouring blocks must provide.
 
-The figures below come from run 10 and are measured on its final layout (the ECO's flow variant ``eco``). Run 10 is a ``make signoff`` from a clean checkout. After its routed timing, a first step was added to the ECO. It swaps the threshold voltage of the leaf clock buffer of each port register more than 35 ps off the mean clock arrival, scan chain ends included, and then of that buffer's parent where the first swap is not enough. The run then went on from the ECO on the same routed database, through ``make views``, the project's scripts and the sign-off run. The sign-off run gave SIGNOFF PASS, and the project's reset, scan, physical and views checks all passed. An earlier continuation, whose ECO left out the scan chain ends, failed the clock check on four of them.
+The figures below come from run 11, a ``make signoff`` from a clean checkout that ended in SIGNOFF PASS, and are measured on its final layout (the ECO's flow variant ``eco``). The ECO swaps the threshold voltage of the leaf clock buffer of each port register more than 35 ps off the mean clock arrival, scan chain ends included, and then of that buffer's parent where the first swap is not enough, before it trims setup and hold. Run 11 rebuilt run 10's layout exactly, so the views of release 1.0 belong to both.
 
 Pins
 ----
@@ -119,7 +119,7 @@ The port budgets count from the mean clock arrival at the block's registers, and
 
 The insertion delays are read by ``make check-physical`` at every register clock pin in the functional mode, the earliest with the early OCV derate and the latest with the late one. In shift mode the latest ``clk`` arrival is lower at SS and TT (331.0 ps and 247.5 ps), and the other figures are the same. The mean arrivals and offsets are from sign-off.
 
-Sign-off holds the port registers of ``clk`` to 47.05 ps from the mean. In run 10 all 890 are within that at every corner. The worst is ``u_acc_slow.sum[48]``, the first flop of scan chain 2 behind ``scan_in[2]``, 38.5 ps late at SS. The port timing below counts each register at its actual arrival, so this late capture is already in the scan input figures. The worst clock transition in the same run is 52.6 ps at a register clock pin at TT, against sign-off's 60 ps, and 102.9 ps inside the ``clk`` tree at SS, against the 120 ps of the constraints.
+Sign-off holds the port registers of ``clk`` to 47.05 ps from the mean. In run 11 all 890 are within that at every corner. The worst is ``u_acc_slow.sum[48]``, the first flop of scan chain 2 behind ``scan_in[2]``, 38.5 ps late at SS. The port timing below counts each register at its actual arrival, so this late capture is already in the scan input figures. The worst clock transition in the same run is 52.6 ps at a register clock pin at TT, against sign-off's 60 ps, and 102.9 ps inside the ``clk`` tree at SS, against the 120 ps of the constraints.
 
 Resets
 ------
@@ -331,4 +331,4 @@ The SDC views stand alone. The flow's SDC counts port delays from a register nea
 
 ``make check-views`` checks that the views are all present and hold no path, date, host or user, that the GDS has one top cell with the outline's extent, that the netlist links, and that each driver with a load has parasitics. It compares the LEF's size, pins, directions, edges and layers with the netlist and the specification's floorplan, and checks the supply pins on M9 alone and the obstructions. For each Liberty view it checks the area, the supply pins, and the direction, capacitance, limit and arcs of each pin. Each SDC must read on the Liberty at both corners without warnings, name the netlist's checksum and hold no reference to the installation.
 
-Run 10 wrote the views described here from its final layout, and ``make check-views`` passed all 51 of its checks on them. The LEF's supply pins are the 30 VDD and 31 VSS straps on M9. The reserved bits 14:9 of ``fast_tdata`` and ``slow_tdata`` are not read by the netlist, so these 12 inputs have no arcs and no slew limit in the Liberty views. With the Liberty views and the flat SDCs, the check recorded a worst functional hold slack of +14.5 ps at FF and -52.0 ps at SS. Hold should be read at FF only, because the minimum delays are exact there and not at SS.
+Run 11 wrote the views described here from its final layout, and ``make check-views`` passed all 51 of its checks on them. The LEF's supply pins are the 30 VDD and 31 VSS straps on M9. The reserved bits 14:9 of ``fast_tdata`` and ``slow_tdata`` are not read by the netlist, so these 12 inputs have no arcs and no slew limit in the Liberty views. With the Liberty views and the flat SDCs, the check recorded a worst functional hold slack of +14.5 ps at FF and -52.0 ps at SS. Hold should be read at FF only, because the minimum delays are exact there and not at SS.

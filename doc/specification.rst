@@ -146,7 +146,7 @@ The tool builds one tree for each clock net: ``clk``, ``ring_clk`` and the outpu
 
 Every pin of both trees, buffers and gates included, is held to a transition of 120 ps in both modes by ``set_max_transition -clock_path``. That is twice sign-off's 60 ps at register clock pins. A slower edge comes from a long wire into a leaf buffer, and such a wire delays its leaf by the same time at both corners while the cells are about 40% faster at FF, so the leaf's registers are late against the mean at one corner and early at the other. With the tool's default leaf clusters of 50 um, run 07 had leaf buffers up to 80 um from their driver, 213 ps edges at SS and 67 ps of wire ahead of one leaf. Its port registers on that leaf needed about 85 ps of hold delay at FF, which cost the migration inputs their setup at SS. The tree is now built with leaf clusters of at most 30 um and a buffer every 40 um. The builder can still leave a branch buffer more than 100 um from some of its leaf buffers (159 ps at SS in run 08), so each group of leaf buffers more than 40 um from its driver gets a buffer of its own at its centre, and a register left on a branch net is moved to the nearest leaf net on the mean. ``make check-physical`` reads the transition at every pin of the tree at each corner and mode, and fails above the limit.
 
-The gated branches still land 30 to 50 ps after the ungated registers, which pulls the mean arrival late and leaves the ungated port registers on the east edge early. The timing ECO therefore swaps the threshold voltage of the leaf clock buffer of every port register more than 35 ps off the mean, and of its parent where that is not enough. In run 10 it swapped 12 buffers, and the worst port register moved from 52.8 to 38.5 ps off the mean at SS, against sign-off's 5% of the period (47.05 ps).
+The gated branches still land 30 to 50 ps after the ungated registers, which pulls the mean arrival late and leaves the ungated port registers on the east edge early. The timing ECO therefore swaps the threshold voltage of the leaf clock buffer of every port register more than 35 ps off the mean, and of its parent where that is not enough. In runs 10 and 11 it swapped 12 buffers, and the worst port register moved from 52.8 to 38.5 ps off the mean at SS, against sign-off's 5% of the period (47.05 ps).
 
 Timing budgets
 --------------

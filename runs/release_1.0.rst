@@ -1,26 +1,28 @@
 Release 1.0
 ===========
 
-Release 1.0 is run 10's final layout (runs/, run 10), with the views that ``make views`` wrote from it.
+Release 1.0 is run 11's final layout (runs/, run 11), with the views that ``make views`` wrote from it inside ``make signoff``. Run 11 rebuilt run 10's layout exactly (runs/, runs 10 and 11).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - flow to the routed block
-     - ``make signoff`` from a clean checkout of commit 1671646, ``NUM_CORES=8``, 72 minutes to sign-off's timing group on the routed block
-   * - ECO, views and the project's scripts
-     - ``make eco``, ``make views`` and ``make check-reset-x-netlist check-scan check-physical check-views`` at commit 4bdae28, on the same routed database, 16 minutes
-   * - sign-off
-     - ``signoff run signoff/pamplonita.toml -j 7 --record`` at commit e52afa3, 14 minutes: ``SIGNOFF PASS pamplonita: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+   * - commit
+     - ab721a4
+   * - command
+     - ``make signoff NUM_CORES=8`` from a clean checkout, with ``build/`` empty
+   * - run time
+     - 105 minutes, of which 64 to the routed block and 21 for the project's scripts and the sign-off run
+   * - verdict of ``make signoff``
+     - ``SIGNOFF PASS pamplonita: 29 passed; not applicable: frozen, antenna, levels, faults, record``
    * - release sign-off
-     - ``signoff run signoff/pamplonita.toml --release -j 7`` at commit 041b204, 13 minutes: ``SIGNOFF PASS pamplonita: 30 passed; not applicable: frozen, antenna, levels, faults``
+     - ``signoff run signoff/pamplonita.toml --release -j 8 --out build/signoff/release`` on the same layout, 14 minutes: ``SIGNOFF PASS pamplonita: 30 passed; not applicable: frozen, antenna, levels, faults``
 
 Views
 -----
 
-The text views are committed in ``views/`` and compared with a fresh build by sign-off's ``rebuilt`` check. The others are built by ``make views`` and not committed.
+The text views are committed in ``views/`` and compared with a fresh build by sign-off's ``rebuilt`` check. The others are built by ``make views`` and not committed. The GDS and the SPEF carry the date they were written, so their checksums below are run 11's alone. The other six files were equal in runs 10 and 11.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +30,9 @@ The text views are committed in ``views/`` and compared with a fresh build by si
    * - File
      - SHA-256
    * - ``pamplonita.gds``
-     - ``74588f45096815908b26806cc9681b12ba80431fabe40c8130a7d663b67bb479``
+     - ``3fc67431ea94bfc6c82502df6ef0968c9a21eab116ab1e83fe48ff7bf0d27d20``
    * - ``pamplonita.spef``
-     - ``0e35af0550aa1b59fdf93e1ce76358e9a003d7d7683c87f2eb4ad3ce659c1e70``
+     - ``b23e4b274a6ed53db9cb8fe8fe31da179381480119b8fd04f2875ec0f0d4c008``
    * - ``pamplonita.v``
      - ``b1890eb55517b074eecd8f76837ae6959b52e4b0804ca6baeefa21d8149db3db``
    * - ``pamplonita.lef``
@@ -44,14 +46,14 @@ The text views are committed in ``views/`` and compared with a fresh build by si
    * - ``pamplonita_shift.sdc``
      - ``d8c23298637a65f8d8defd7e0e1cad8d2a0358b2d82fc309c8d4bbe50edf526a``
 
-``make check-views`` read every view back (51 checks passed). The netlist and the LEF link in OpenROAD with the kit's views, and the Liberty files and the SDCs load in OpenSTA at their corner.
+``make check-views`` read every view back in run 11 (51 checks passed). The netlist and the LEF link in OpenROAD with the kit's views, and the Liberty files and the SDCs load in OpenSTA at their corner.
 
 Known weaknesses
 ----------------
 
-* No single ``make signoff`` from a clean checkout has given SIGNOFF PASS yet. Run 10's ECO stage was changed twice after its routed timing and rerun on the same routed database, and a whole run from the release commit was not made.
+* The layout is shown to repeat only at 8 threads on this machine.
 * Port-register skew is 38.5 ps at SS against 47.05 ps, and it depends on the ECO's swaps of 12 clock buffers, because the gated branches land late when the gates are hung.
 * Hold at FF is +6.7 ps, and flat timing at the chip level can read a few ps less. The force and migration inputs are the tightest.
 * The IR drop is 2.66% of VDD against 3%, under the assumed bump map, with each SRAM at its Liberty power plus the specified figure.
-* The SDC views are exact at one corner for each figure (maximum delays at SS, minimum at FF), there is one SPEF for all corners, and the Liberty views carry no OCV derates.
+* The SDC views are exact at one corner for each figure (maximum delays at SS, minimum at FF), and the Liberty views carry no OCV derates. There is one SPEF, since the kit has one set of extraction rules.
 * Scan data inputs take about 3,400 hold buffers.

@@ -123,3 +123,12 @@ Each run that decided something, with its record in this folder. Slack is at the
      - 0
      - 7,077
      - 50,147
+   * - 11, clean make signoff from the release commit (sign-off figures of the final layout, equal to run 10's)
+     - GDS, ECO and a whole sign-off (PASS)
+     - +11.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 7,077
+     - 50,147

@@ -2,13 +2,13 @@
 
 Pamplonita-INT is the RESPA integrator and atom-migration block of a molecular dynamics ASIC. One copy holds the atoms of one home cell: it adds up the bonded (fast) and long-range (slow) forces as they stream in, integrates velocities and positions with a multiple-time-step schedule, streams the new positions back to the force pipelines and exchanges atoms that leave or enter the cell with the network. It is one flat ASAP7 macro of 183.924 x 141.480 um with a 941 ps core clock, about 50,000 standard cells and ten SRAM macros, and the chip carries 24 copies.
 
-![Routed pamplonita, run 10: SRAMs dark, flip-flops coloured by unit, other cells grey](runs/10_routed.png)
+![Routed pamplonita, the layout of runs 10 and 11: SRAMs dark, flip-flops coloured by unit, other cells grey](runs/10_routed.png)
 
-This is release 1.0. Its layout is run 10's, and sign-off of that layout ends in **SIGNOFF PASS** with an empty pending list, the release bars included, while the project's own scripts pass on it. Run 10 was a `make signoff` from a clean checkout of commit 1671646. Its routed block missed port-register skew at SS (52.8 ps against 47.05 ps), so the ECO gained a first step that swaps the threshold voltage of those registers' clock buffers, and the run went on from the ECO stage on the same routed database, with the scripts of commit 4bdae28 (runs/, run 10). A whole `make signoff` from a clean checkout of the release commit has not yet been run. It should rebuild the same layout, since synthesis, placement and the clock tree came out exactly alike in runs 08 and 10 at the same thread count, but that is not shown yet.
+This is release 1.0. Its figures come from run 11, one `make signoff` from a clean checkout of commit ab721a4 at `NUM_CORES=8`, which ended in **SIGNOFF PASS** with an empty pending list after 105 minutes, with the project's own scripts passing inside it (runs/, run 11). The release sign-off (`--release`) passes on that layout too. Run 11 rebuilt run 10's layout exactly, database for database, so the picture and the committed views serve both runs.
 
 ## Targets and results
 
-Every figure is from run 10's final layout (the routed block after the scripted timing ECO), signed off at commit e52afa3, unless the source says otherwise.
+Every figure is from run 11's final layout (the routed block after the scripted timing ECO inside `make signoff`) at commit ab721a4, unless the source says otherwise.
 
 | Target (specification) | Result | Source |
 | --- | --- | --- |
@@ -33,16 +33,16 @@ Closed: the specification and interface (with the outcome wherever requests meet
 
 Known weaknesses:
 
-- No single `make signoff` from a clean checkout has yet given SIGNOFF PASS: run 10 passed after its ECO stage was changed and rerun on the same routed database.
+- The layout is shown to repeat only at 8 threads on this machine (runs 08, 10 and 11). The GDS and SPEF carry the date they were written, so their checksums change from run to run.
 - The port registers stand within 8.6 ps (38.5 ps at SS) of sign-off's 47.05 ps only through the ECO's clock buffer swaps. The gated branches land 30 to 50 ps after the ungated registers when the gates are hung, which pulls the mean late, and two attempts to hang them again did not converge (runs/, run 08).
 - Hold at FF is +6.7 ps after the ECO, and flat timing at the chip level can read hold a few ps worse than the block alone. The tightest hold paths are at the force and migration inputs (integration notes, Timing at the ports).
 - The IR drop is 2.66% against 3%, on the south edge 43 um from the nearest VDD bump row of the assumed bump map, which sets it.
 - Sign-off counts each SRAM at its Liberty power plus the specified figure (88.8 mW for the ten macros), not at the specified figure alone (36 mW), so the IR result is on the safe side. The locked `cells` limit of 100,000 is twice the specification's 50,000.
 - Scan data inputs still take about 3,400 hold buffers, one for nearly every SI pin, because of the 15 ps hold margin. Stitching by clock leaf was not tried.
 - The SDC views resolve each port's maximum delay at SS and its minimum at FF, so each figure is exact at its own corner only, and the Liberty views carry no OCV derates.
-- Mutant 97 (`migrate_in.sv`) is taken as equivalent by reasoning; the tool sets it aside.
+- Mutant 97 (`migrate_in.sv`) is taken as equivalent by reasoning. Sign-off set it aside in run 11 but counted it as a survivor in run 10, when its analysis did not come to an end, so the control figure can read 95% (19 of 20) instead of 100%.
 
-RTL freeze: the RTL is frozen as it stood for run 05. Any later RTL change needs a reason from a report, a review or a failing test, recorded in runs/ (see the specification, RTL freeze). No RTL change has been made since; the accumulate loop has +130.7 ps at SS on run 10's layout, so its adder stays.
+RTL freeze: the RTL is frozen as it stood for run 05. Any later RTL change needs a reason from a report, a review or a failing test, recorded in runs/ (see the specification, RTL freeze). No RTL change has been made since; the accumulate loop has +130.7 ps at SS on the release layout (runs/, run 10), so its adder stays.
 
 ## Using the repository
 
