@@ -9,7 +9,7 @@ Release 1.0 is run 11's final layout (runs/, run 11), with the views that ``make
    * - Item
      - Value
    * - commit
-     - ab721a4
+     - ab721a4, the last commit that changes an input of the build. Later commits change only the README, the documents and runs/.
    * - command
      - ``make signoff NUM_CORES=8`` from a clean checkout, with ``build/`` empty
    * - run time
