@@ -49,8 +49,11 @@ utl::report "Clock tree: [llength $::clock_gates] clock gates placed at their re
 # Leaf clusters of at most 20 um and a buffer every 40 um keep the tree's edges within the SDC's clock
 # transition. The stock 50 um clusters left leaf buffers 50 to 80 um from their driver, with 213 ps edges at SS,
 # and with 30 um clusters one leaf routed partly on M2 gave three register clock pins 72 ps at TT (run 14).
+# A leaf cluster of 20 um carries at most 30 clock pins, which BUFx6f drives within the SDC's edge. The
+# builder's own pick, BUFx12f, has twice its input capacitance and internal energy, and its 373 instances drew
+# 1.27 mW of internal power in run 15. BUFx4 left a register clock pin at 72 ps at TT (runs, run 17).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
-  -sink_clustering_max_diameter 20 -distance_between_buffers 40 \
+  -sink_clustering_max_diameter 20 -distance_between_buffers 40 -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
   -clk_nets [join [concat clk ring_clk $gated_nets]]]
 
 # Clock wires are estimated on M5, where the tree runs, rather than at the platform's average.

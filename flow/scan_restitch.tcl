@@ -7,6 +7,7 @@
 # arrivals differ by less than one bin, which a same-leaf step's own hold slack covers.
 
 set block [ord::get_db_block]
+source $::env(PAMPLONITA_FLOW_DIR)/scan_common.tcl
 set dbu [$block getDbUnitsPerMicron]
 set ::scan_arrival_bin 8.0
 
@@ -45,35 +46,6 @@ proc clock_gate {inst} {
     }
     set net [[$driver findITerm A] getNet]
   }
-}
-
-# The flop whose D is reached from this one's QN, directly or through one inverter or buffer
-proc next_stage {inst} {
-  set net [[$inst findITerm QN] getNet]
-  set found {}
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {$load eq $inst || ![$iterm isInputSignal]} continue
-    set master [[$load getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
-      lappend found $load
-    } elseif {[regexp {^(INV|BUF|HB)} $master]} {
-      foreach out [$load getITerms] {
-        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
-        foreach far [[$out getNet] getITerms] {
-          if {[string match SDFH* [[[$far getInst] getMaster] getName]] && [[$far getMTerm] getName] eq "D"} {
-            lappend found [$far getInst]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Units: a flop, or a synchroniser's stages in order

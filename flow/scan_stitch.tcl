@@ -6,6 +6,7 @@
 # data; scan_chains.txt records each chain's order and whether its output is inverted.
 
 set block [ord::get_db_block]
+source $::env(PAMPLONITA_FLOW_DIR)/scan_common.tcl
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [$db findMaster $::env(HOLD_BUF_CELL)]
@@ -17,36 +18,6 @@ proc flop_clock {inst} {
     utl::error FLW 920 "Scan stitch: [$inst getName] has [llength $clocks] clocks"
   }
   return [get_name [lindex $clocks 0]]
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The flop whose D is reached from this one's QN, directly or through one inverter or buffer.
-proc next_stage {inst} {
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} { return "" }
-  set found {}
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {$load eq $inst || ![$iterm isInputSignal]} continue
-    set master [[$load getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
-      lappend found $load
-    } elseif {[regexp {^(INV|BUF|HB)} $master]} {
-      foreach out [$load getITerms] {
-        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
-        foreach far [[$out getNet] getITerms] {
-          if {[string match SDFH* [[[$far getInst] getMaster] getName]] && [[$far getMTerm] getName] eq "D"} {
-            lappend found [$far getInst]
-          }
-        }
-      }
-    }
-  }
-  return $found
 }
 
 # Flops by clock, with synchroniser stages grouped into one unit each
