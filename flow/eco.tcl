@@ -1,7 +1,8 @@
 # Timing ECO on the routed block, by threshold-voltage swaps
 # A swap keeps a cell's footprint and pins, so no wire moves and the routing stays as it was signed off.
-# Setup misses get SLVT cells on their paths, hold misses RVT cells ahead of the capturing flop. Each
-# session times one corner, from sign-off's parasitics and its effective constraints, as sign-off does.
+# Setup misses get SLVT cells on their paths, hold misses RVT cells ahead of the capturing flop or, where
+# none is left to swap, an SLVT leaf buffer for the capturing flop. Each session times one corner, from
+# sign-off's parasitics and its effective constraints, as sign-off does.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
@@ -131,10 +132,24 @@ for {set round 1} {$round <= 5} {incr round} {
     }
   } else {
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+      set why "hold [format %.1f [expr {1000 * [get_property $path_end slack]}]] ps"
+      set path_swaps 0
       foreach cell [lrange [path_cells $path_end] 0 end-1] {
         set master [get_property [get_cells $cell] ref_name]
-        incr swaps [swap $cell [twin $master R] "hold [format %.1f [expr {1000 * [get_property $path_end slack]}]] ps"]
+        incr path_swaps [swap $cell [twin $master R] $why]
       }
+      # A path with no data cell left to swap gets its capturing register's leaf buffer in SLVT, which clocks
+      # that leaf earlier. In run 18 the input buffer of one scan chain was already RVT after round 1, and the
+      # path to its first flop stayed at +5.4 ps at FF. The leaf's own launches lose the same time, and the
+      # next round mends them in the same way; the setup step that follows mends the leaf's captures at SS.
+      set capture [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+      if {$path_swaps == 0 && $capture ne "" && [string match SDFH* [get_property $capture ref_name]]} {
+        set buffer [clock_driver [get_full_name $capture]/CLK]
+        if {$buffer ne "" && [string match BUF* [get_property $buffer ref_name]]} {
+          incr path_swaps [swap [get_full_name $buffer] [twin [get_property $buffer ref_name] SL] "$why, capture clock"]
+        }
+      }
+      incr swaps $path_swaps
     }
   }
   utl::report "ECO: $step round $round, $swaps cells swapped"

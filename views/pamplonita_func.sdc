@@ -1,10 +1,10 @@
 # pamplonita functional mode (ps, fF)
 # Written by flow/views_sdc_write.tcl from pamplonita_func.sdc, for the layout of flow variant eco
-# whose netlist pamplonita.v has sha256 71a3df01d1ff4b395bb86cdbbc6d52726b981e30cae1c6e1601285272bae2948.
+# whose netlist pamplonita.v has sha256 da44302fb7eab911ad4ea6bfad1287804de8d211e4afaeb10f76d77a5b8c826f.
 # Port delays count from the clock edge at the clock port, as resolved on that layout's tree: -max at SS
 # and -min at FF, rounded outwards to 0.1 ps. Each figure is exact at its own corner only, because the tree's
 # arrival differs between SS and FF. The budgets count from a register near the mean clock arrival:
-#   clk: mean arrival 242.8 ps at SS and 139.2 ps at FF, register u_slot_map.leave_slots[445]$_SDFF_PN0_/CLK at SS and u_migrate_in.g_entry[0].word[36]$_DFF_P_/CLK at FF
+#   clk: mean arrival 242.8 ps at SS and 139.2 ps at FF, register u_slot_map.leave_slots[473]$_SDFF_PN0_/CLK at SS and u_migrate_in.g_entry[0].word[36]$_DFF_P_/CLK at FF
 #   ring_clk: mean arrival 61.6 ps at SS and 36.4 ps at FF, register u_ring_node.u_core_level_sync.stage1[0]$_DFF_P_/CLK at SS and u_ring_node.held_address[4]$_DFFE_PP_/CLK at FF
 
 # Core clock
@@ -45,17 +45,17 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # Force and position streams
 set stream_inputs [get_ports {fast_tvalid fast_tlast fast_tdata[*] slow_tvalid slow_tlast slow_tdata[*] pos_tready}]
 set stream_outputs [get_ports {fast_tready slow_tready pos_tvalid pos_tlast pos_tdata[*]}]
-set_input_delay -clock clk -max 638.4 $stream_inputs
+set_input_delay -clock clk -max 638.3 $stream_inputs
 set_input_delay -clock clk -min 128.3 $stream_inputs
-set_output_delay -clock clk -max 113.7 $stream_outputs
+set_output_delay -clock clk -max 113.8 $stream_outputs
 set_output_delay -clock clk -min -128.4 $stream_outputs
 
 # Migration links
 set link_inputs [get_ports {mig_out_credit mig_in_valid mig_in_data[*]}]
 set link_outputs [get_ports {mig_out_valid mig_out_data[*] mig_in_credit}]
-set_input_delay -clock clk -max 780.4 $link_inputs
+set_input_delay -clock clk -max 780.3 $link_inputs
 set_input_delay -clock clk -min 128.3 $link_inputs
-set_output_delay -clock clk -max 255.7 $link_outputs
+set_output_delay -clock clk -max 255.8 $link_outputs
 set_output_delay -clock clk -min -128.4 $link_outputs
 
 # Register ring
@@ -68,9 +68,9 @@ set_output_delay -clock ring_clk -min -33.3 $ring_outputs
 
 # Scan ports
 # They carry only shift data, which shift mode times. Here a small outside delay keeps the chain ends checked against their clock.
-set_input_delay -clock clk -max 362.4 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -max 362.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay -clock clk -min 128.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -max -162.3 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -max -162.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay -clock clk -min -128.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay -clock ring_clk -max 167.7 [get_ports {scan_in[8]}]
 set_input_delay -clock ring_clk -min 33.2 [get_ports {scan_in[8]}]
