@@ -192,7 +192,7 @@ Hold is repaired after the clock tree and again after global route, and each sta
      - 3.7 ps within one clock leaf, 9.2 ps between leaves
      - 10 ps
 
-Register paths keep 15 ps instead of 18 ps, so the tail of that class is left to the ECO, which mends sign-off's own timing at FF to +6.5 ps by threshold-voltage swaps: RVT cells on the data path, and where none is left, an SLVT leaf buffer for the capturing flop. The scan data inputs fed from a ``scan_in`` port fall outside the correlation's classes. A chain's first flop is the one nearest the mean clock arrival, not the one nearest its port, so its input buffer drives a long net, and in run 18 global route gave that path at FF 20.1 ps of hold slack where sign-off read 1.4 ps on the routed block, 19.5 ps of it from the estimate of the buffer and its net. The ECO's swaps brought it to +8.2 ps.
+Register paths keep 15 ps instead of 18 ps, so the tail of that class is left to the ECO, which mends sign-off's own timing at FF to +6.5 ps by threshold-voltage swaps: RVT cells on the data path, and where none is left, an SLVT leaf buffer for the capturing flop. The scan data inputs fed from a ``scan_in`` port fall outside the correlation's classes. A chain's first flop is the one nearest the mean clock arrival, not the one nearest its port, so its input buffer drives a long net, and in run 18 global route gave that path at FF 20.1 ps of hold slack where sign-off read 1.4 ps on the routed block, 19.4 ps of it from the estimate of the buffer and its net. The ECO's swaps brought it to +8.2 ps.
 
 Floorplan
 ---------
