@@ -3,7 +3,7 @@ Run 17: leaf buffer size, judged at global route on run 15's placement
 
 Run 15 missed release 1.1's cell area by 3.4 um2 and its power by 0.44 mW, and the power table of run 15 put the excess in the clock tree. Of the tree's 4.32 mW at TT in sign-off's per-instance table, 3.45 mW was drawn by 373 ``BUFx12f`` cells, 1.27 mW of it internal and 2.19 mW switching into the nets they drive. 305 of them are leaf buffers, as the trials below show. The tree builder picks the leaf buffer itself (``Sink buffer is BUFx12f_ASAP7_75t_L`` in the clock tree log), and with leaf clusters of 20 um a leaf drives at most 30 clock pins over a short wire. In the platform's LVT Liberty at TT, ``BUFx12f`` has 2.44 fF of input capacitance, an area of 0.262 um2 and 1.03 to 1.15 fJ of internal energy per rising edge (fastest input edge, over the load range), against 1.25 fF, 0.146 um2 and 0.52 to 0.60 fJ for ``BUFx6f``, 0.88 fF, 0.175 um2 and 0.77 to 0.82 fJ for ``BUFx8`` and 0.55 fF, 0.102 um2 and 0.39 to 0.42 fJ for ``BUFx4``. A smaller leaf buffer saves its own area and internal power and the switching of its input on the net above it. The switching of the leaf net itself, which is wire and clock pins, does not change.
 
-Three leaf buffers were tried with ``-sink_clustering_buffer``, each with the clock tree and global route stages of run 15's flow, from run 15's placed database: ``BUFx8`` and ``BUFx4`` at 4 threads, and ``BUFx6f`` at 3 threads with ``BUFx6f`` added to ``CTS_BUF_LIST``. Each was measured with ``runs/leaf_buffers/measure.tcl`` at SS, TT and FF, with the tree propagated and global-route parasitics, in the functional mode, on the global-routed database. The script and the trial driver ``runs/leaf_buffers/trial.sh`` are in this folder. The trials were driven by an equivalent script outside the repository, and the measurements were made with the committed ``measure.tcl``. Its power uses the tool's default activities, so its groups compare trials with one another and are not sign-off's workload figures. Its area includes tap cells, unlike sign-off's.
+Three leaf buffers were tried with ``-sink_clustering_buffer``, each with the clock tree and global route stages of run 15's flow, from run 15's placed database: ``BUFx8`` and ``BUFx4`` at 4 threads, and ``BUFx6f`` at 3 threads with ``BUFx6f`` added to ``CTS_BUF_LIST``. Each was measured with ``runs/leaf_buffers/measure.tcl`` at SS, TT and FF, with the tree propagated and global-route parasitics, in the functional mode, on the global-routed database. The script and the trial driver ``runs/leaf_buffers/trial.sh`` are in this folder. The trials were driven by an equivalent script outside the repository, and the measurements were made with the committed ``measure.tcl``. ``trial.sh`` itself was run once afterwards, at 4 threads, with the flow of commit da1dee9 (``BUFx6f``) on run 20's placed database, which the same placement flow built as run 15's. It printed every figure of the ``BUFx6f`` column below exactly. Its power uses the tool's default activities, so its groups compare trials with one another and are not sign-off's workload figures. Its area includes tap cells, unlike sign-off's.
 
 .. list-table:: Global route, run 15's placement
    :header-rows: 1

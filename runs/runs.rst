@@ -168,3 +168,39 @@ Each run that decided something, with its record in this folder. Slack is at the
      - 0
      - 6,803
      - 47,296
+   * - 16, clean make signoff of run 15's layout with its views committed (sign-off figures of the final layout, equal to run 15's)
+     - GDS, ECO and a whole sign-off (PASS), then the release sign-off (PASS)
+     - +11.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 6,803
+     - 47,296
+   * - 17, leaf buffers BUFx8, BUFx6f and BUFx4 on run 15's placement (figures of BUFx6f, the flow's global-route timing)
+     - global route
+     - +9.7
+     - not read
+     - +10.1
+     - not read
+     - not run
+     - 6,903 (with tap cells)
+     - not read
+   * - 18, clean make signoff with BUFx6f leaf buffers (sign-off figures of the final layout, first ECO)
+     - GDS, ECO and a whole sign-off (FAIL on rebuilt only)
+     - +14.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,755
+     - 47,203
+   * - 19, clean make signoff of 1b8cd7d to repeat run 18
+     - lost unfinished when its machine stopped
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
