@@ -3,7 +3,7 @@ Pamplonita-INT integration notes
 
 The chip carries 24 copies of ``pamplonita``, one per home cell. Each copy is a flat hard macro of 183.924 x 141.480 um with its own clock trees and power grid. It takes two asynchronous clocks and two resets, faces the force pipelines on the west and the network interface on the east, and is fed from the bumps through its M9 straps. The port and register behaviour is specified in the interface document (Pamplonita-INT interface), and this note covers what the chip level and the neighbouring blocks must provide.
 
-The figures below come from run 15, a ``make signoff`` from a clean checkout of commit 69dd629, and are measured on its final layout (the ECO's flow variant ``eco``), the layout of release 1.1. The ECO swaps the threshold voltage of the leaf clock buffer of each port register more than 40 ps off the mean clock arrival, scan chain ends included, and then of that buffer's parent where the first swap is not enough, before it mends setup to +10 ps and hold to +6.5 ps. In run 15 the worst port register was 37.9 ps off the mean before the ECO, and the ECO swapped no clock buffers for port registers. Since the routed block already had +11.1 ps of setup at SS and +6.5 ps of hold at FF, it changed no other cell either. Sign-off failed only on ``rebuilt``, because the committed views were still those of release 1.0.
+The figures below come from run 20, a ``make signoff`` from a clean checkout of commit 3f2a914, the last commit that changes a build input, and are measured on its final layout (the ECO's flow variant ``eco``), the layout of release 1.1. The checkout was of da1dee9, which builds the same design. The ECO swaps the threshold voltage of the leaf clock buffer of each port register more than 40 ps off the mean clock arrival, scan chain ends included, and then of that buffer's parent where the first swap is not enough, before it mends setup to +10 ps and hold to +6.5 ps. A hold path with no data cell left to swap gets the leaf clock buffer of its capturing flop in SLVT, which clocks that flop earlier. In run 20 the worst port register was 28.3 ps off the mean before the ECO, and the ECO swapped no clock buffer for skew. It swapped 25 cells to SLVT on the two setup paths into ``u_acc_fast`` that were under +10 ps at SS (-4.2 ps and +4.6 ps), and the input buffer ``scan_in_buffer_3`` from LVT to RVT for hold at FF. That left the path from ``scan_in[3]`` to ``u_regs.stray_q[0]`` at +5.4 ps with no data cell to swap, so the ECO swapped that flop's leaf buffer ``clkbuf_leaf_54_clk`` to SLVT, which brought the path to +8.2 ps. Sign-off ended in SIGNOFF PASS with ``rebuilt`` passing, since the views committed in 3f2a914 equal the ones that run 20 built.
 
 Pins
 ----
@@ -88,38 +88,38 @@ The port budgets count from the mean clock arrival at the block's registers, and
      - Worst port register offset from the mean (ps)
    * - ``clk``
      - SS
-     - 184.9 to 329.2
-     - 246.4
-     - 37.9
+     - 182.1 to 307.3
+     - 242.8
+     - 28.3
    * - ``clk``
      - TT
-     - 133.3 to 244.9
-     - 180.5
-     - 31.0
+     - 131.7 to 224.3
+     - 176.0
+     - 23.9
    * - ``clk``
      - FF
-     - 104.3 to 197.8
-     - 144.5
-     - 26.4
+     - 103.7 to 178.1
+     - 139.2
+     - 21.6
    * - ``ring_clk``
      - SS
-     - 54.0 to 70.1
+     - 54.1 to 70.1
      - 61.6
-     - 2.1
+     - 2.0
    * - ``ring_clk``
      - TT
-     - 39.4 to 51.7
-     - 45.1
-     - 2.1
+     - 39.5 to 51.7
+     - 45.2
+     - 2.0
    * - ``ring_clk``
      - FF
-     - 31.4 to 41.9
-     - 36.3
-     - 2.2
+     - 31.5 to 41.8
+     - 36.4
+     - 2.1
 
-The insertion delays are read by ``make check-physical`` at every register clock pin in the functional mode, the earliest with the early OCV derate and the latest with the late one. In shift mode the ``clk`` tree reads 184.9 to 312.5 ps at SS, 135.0 to 226.7 ps at TT and 107.2 to 182.8 ps at FF, and the ``ring_clk`` figures are the same. The mean arrivals and offsets are from sign-off.
+The insertion delays are read by ``make check-physical`` at every register clock pin in the functional mode, the earliest with the early OCV derate and the latest with the late one. In shift mode the ``clk`` tree reads 182.1 to 297.4 ps at SS, 131.7 to 214.6 ps at TT and 103.7 to 172.2 ps at FF, and the ``ring_clk`` figures are the same. The mean arrivals and offsets are from sign-off.
 
-Sign-off holds the port registers of ``clk`` to 47.05 ps from the mean. In run 15 all 896 are within that at every corner on the tree alone, with the clock gates and the SRAM clock feeds on tap buffers of their own. The worst is ``u_migrate_in.flit_data[36]``, behind ``mig_in_data[36]``, 37.9 ps late at SS. The port timing below counts each register at its actual arrival, so this late capture is already in the migration input figures. The worst clock transition in the same run is 36.9 ps at a register clock pin at TT, against sign-off's 60 ps, and 114.4 ps inside the ``clk`` tree at SS, against the 120 ps of the constraints.
+Sign-off holds the port registers of ``clk`` to 47.05 ps from the mean. In run 20 all 895 are within that at every corner, with the clock gates and the SRAM clock feeds on tap buffers of their own, and the ECO swapped no clock buffer for skew. Its one clock swap, made for hold, is on the leaf of a scan chain's first flop, and it moved the worst offset at SS by 0.004 ps. The worst is ``u_migrate_in.flit_data[34]``, behind ``mig_in_data[34]``, 28.3 ps late at SS. The port timing below counts each register at its actual arrival, so this late capture is already in the migration input figures. The worst clock transition in the same run is 52.7 ps at a register clock pin at TT, against sign-off's 60 ps, and 85.7 ps inside the ``clk`` tree at SS, against the 120 ps of the constraints.
 
 Resets
 ------
@@ -199,68 +199,68 @@ The budgets outside the block are 376 ps for the force and position streams, 518
      - Hold at FF (ps)
    * - force streams
      - in
-     - 96.5
-     - 34.6
-     - 325.1
-     - 11.7
+     - 171.6
+     - 48.0
+     - 354.8
+     - 20.6
    * - force streams
      - out
-     - 251.9
-     - 197.9
-     - 375.4
-     - 97.6
+     - 240.1
+     - 200.3
+     - 377.2
+     - 97.8
    * - position stream
      - in
-     - 48.6
-     - 90.4
-     - 243.1
-     - 47.8
+     - 51.7
+     - 91.0
+     - 244.5
+     - 50.8
    * - position stream
      - out
-     - 187.8
-     - 151.3
-     - 361.2
-     - 76.4
+     - 167.4
+     - 152.8
+     - 352.4
+     - 76.0
    * - migration links
      - in
-     - 84.1
-     - 39.8
-     - 251.5
+     - 110.3
+     - 46.9
+     - 257.9
+     - 12.6
+   * - migration links
+     - out
+     - 74.6
+     - 152.7
+     - 238.5
+     - 74.3
+   * - register ring
+     - in
+     - 1309.0
+     - 45.4
+     - 1648.6
+     - 16.0
+   * - register ring
+     - out
+     - 1792.8
+     - 130.7
+     - 1880.9
+     - 62.0
+   * - scan (shift mode)
+     - in
+     - 2758.0
+     - 26.3
+     - 2856.6
      - 8.2
-   * - migration links
-     - out
-     - 119.5
-     - 147.9
-     - 260.7
-     - 70.1
-   * - register ring
-     - in
-     - 1309.8
-     - 45.2
-     - 1648.5
-     - 15.9
-   * - register ring
-     - out
-     - 1792.7
-     - 130.6
-     - 1880.8
-     - 61.9
-   * - scan (shift mode)
-     - in
-     - 2719.2
-     - 53.6
-     - 2836.7
-     - 19.2
    * - scan (shift mode)
      - out
-     - 2706.1
-     - 164.6
-     - 2824.8
-     - 85.9
+     - 2712.2
+     - 163.8
+     - 2833.2
+     - 83.6
 
-The block's worst setup path is inside it (+11.1 ps at SS, into ``u_acc_slow.a_bypass``), and so is its worst hold (+6.5 ps at FF, a scan step into ``g_one_lane.u_lane0.g_axis[1].u_axis.product_sum_q[11]``). The smallest port margins are hold at FF at the migration inputs (+8.2 ps from ``mig_in_data[45]``), the force stream inputs (+11.7 ps from ``fast_tdata[15]``) and the register ring inputs (+15.9 ps from ``ring_in_valid``).
+The block's worst setup path is inside it (+14.4 ps at SS, into ``u_acc_slow.stray``), and so is its worst hold (+7.0 ps at FF, a scan step into ``g_one_lane.u_lane0.g_axis[2].u_axis.new_position[31]``). The smallest port margins are hold at FF at the scan inputs (+8.2 ps from ``scan_in[3]``, in both modes), the migration inputs (+12.6 ps from ``mig_in_data[33]``) and the register ring inputs (+16.0 ps from ``ring_in_valid``).
 
-Flat timing at the chip level has read hold inside a block 4 to 6 ps worse than the block alone. The timing ECO therefore mends hold to +6.5 ps at FF where a swap can, and the block keeps that target. A flat run should be read first for hold at FF at the migration, force stream and register ring inputs. Read 4 to 6 ps worse, they would come out between about +2 ps (``mig_in_data[45]``) and +12 ps. Where they are worse than that, the integrator should first check the clock at the block's pin. The block was timed with ``clk`` driven by a ``BUFx4_ASAP7_75t_R``, and a slower edge from the chip's tree changes the insertion delay and with it the hold at the port registers. The flat run must also read the block's SPEF. A hold reading more than 6 ps below the block's figure should be traced to the clock or the parasitics before the block is changed.
+Flat timing at the chip level has read hold inside a block 4 to 6 ps worse than the block alone. The timing ECO therefore mends hold to +6.5 ps at FF where a swap can, and the block keeps that target. A flat run should be read first for hold at FF at the scan, migration and register ring inputs. Read 4 to 6 ps worse, they would come out between about +2 ps (``scan_in[3]``) and +12 ps. Where they are worse than that, the integrator should first check the clock at the block's pin. The block was timed with ``clk`` driven by a ``BUFx4_ASAP7_75t_R``, and a slower edge from the chip's tree changes the insertion delay and with it the hold at the port registers. The flat run must also read the block's SPEF. A hold reading more than 6 ps below the block's figure should be traced to the clock or the parasitics before the block is changed.
 
 Neighbour rules
 ---------------
@@ -274,7 +274,7 @@ Neighbour rules
 Power
 -----
 
-The block draws 102.8 mW at TT on the sustained workload in the functional mode, about 3.9 W/mm2 over its outline. The SRAM macros are modelled only by the kit's abstract LEF and a typical Liberty view, and this figure and the IR drop below are estimates. For the IR-drop analysis each SRAM is counted at the power that its Liberty view gives plus its specified figure (6 mW for a 256x256 state SRAM and 3 mW for a 128x64 register file). That is 88.8 mW for the ten macros, against 36 mW at the specified figures alone, which keeps the result on the safe side.
+The block draws 102.2 mW at TT on the sustained workload in the functional mode, about 3.9 W/mm2 over its outline. The SRAM macros are modelled only by the kit's abstract LEF and a typical Liberty view, and this figure and the IR drop below are estimates. For the IR-drop analysis each SRAM is counted at the power that its Liberty view gives plus its specified figure (6 mW for a 256x256 state SRAM and 3 mW for a 128x64 register file). That is 88.8 mW for the ten macros, against 36 mW at the specified figures alone, which keeps the result on the safe side.
 
 .. list-table::
    :header-rows: 1
@@ -283,13 +283,13 @@ The block draws 102.8 mW at TT on the sustained workload in the functional mode,
      - Static IR drop
      - Worst point
    * - VDD
-     - 2.66% (18.6 mV)
+     - 2.79% (19.6 mV)
      - ``sram_clock_buffer_12`` at (49.8, 3.0) um
    * - VSS
-     - 2.38% (16.6 mV)
+     - 2.37% (16.6 mV)
      - ``u_acc_fast.acc_even_lo.u_macro`` at (9.3, 123.2) um
 
-The specification allows 3% of drop per rail in all. The analysis feeds the block at its bumps with ideal supplies. The drop in the chip grid and the bumps adds to these figures, and the block leaves 0.34% of the budget on VDD and 0.62% on VSS to the chip level.
+The specification allows 3% of drop per rail in all. The analysis feeds the block at its bumps with ideal supplies. The drop in the chip grid and the bumps adds to these figures, and the block leaves 0.21% of the budget on VDD and 0.63% on VSS to the chip level.
 
 The analysis assumes flip-chip bumps that land on the M9 straps. Each rail has a bump every 50 um in x and y, with the VSS bumps 25 um off the VDD bumps in both directions. The first VDD bump is at (18, 46.55) um from the die's lower-left corner and the first VSS bump at (43, 21.55) um, which gives eight VDD and nine VSS bumps over the block. Each bump is a 16 um pad. Inside the bump array no point is farther than about 35 um from a bump of each rail. At the die edges the farthest points are 52 um from a VDD bump (on the south edge) and 49 um from a VSS bump (on the west edge), and the worst drop of each rail lies near those edges. A bump map that leaves any point of the core farther from its nearest bump of a rail than this one needs the drop analysed again.
 
@@ -329,10 +329,10 @@ The abstract has the clock pins marked as clocks and obstructions over the whole
 
 Each Liberty view is written in a session that loads only its own corner, because a session with both corners gave the fast view the slow clock-to-output. The model is built from the functional SDC without its driving cells. The timer counts an input's driving cell into each arc from that input (35 ps on clock-to-output at SS in run 04), and the chip would count its driver a second time. The case analysis on ``scan_en`` and the exceptions on the reset pins are left out as well, which gives ``scan_en``, ``rst_n`` and ``ring_rst_n`` setup and hold arcs like the other inputs. The handed-off SDC keeps all three. With the clock source latency at zero, the arcs carry the insertion delay of the tree. The model's area is replaced by the outline and the supplies become ``pg_pin`` groups. Each input gets the slew limit of the kit cell pin behind it, and each output the capacitance limit of its driver less the block's wire and pins on the net.
 
-There is one SPEF, because the kit's extraction rules hold one process corner. Sign-off extracts the same wire capacitance (67.4 pF in all) at SS, TT and FF.
+There is one SPEF, because the kit's extraction rules hold one process corner. Sign-off extracts the same wire capacitance (67.1 pF in all) at SS, TT and FF.
 
 The SDC views stand alone. The flow's SDC counts port delays from a register near the mean clock arrival, which only a session with the block's tree can resolve. ``make views`` times the final layout once for each mode and corner, records the arrival of each reference register and checks that the port delays land on it. It then writes each delay as a plain number from the clock edge at the clock pin, the maximum from SS and the minimum from FF, rounded outward to 0.1 ps. A maximum is exact at SS and a minimum at FF, since the tree's arrival differs between the corners. The header names the flow variant, the sha256 checksum of ``pamplonita.v`` that the delays belong to, and the mean arrival and reference register of each clock at SS and at FF.
 
 ``make check-views`` checks that the views are all present and hold no path, date, host or user, that the GDS has one top cell with the outline's extent, that the netlist links, and that each driver with a load has parasitics. It compares the LEF's size, pins, directions, edges and layers with the netlist and the specification's floorplan, and checks the supply pins on M9 alone and the obstructions. For each Liberty view it checks the area, the supply pins, and the direction, capacitance, limit and arcs of each pin. Each SDC must read on the Liberty at both corners without warnings, name the netlist's checksum and hold no reference to the installation.
 
-Run 15 wrote the views described here from its final layout, and ``make check-views`` passed all 51 of its checks on them. The LEF's supply pins are the 30 VDD and 31 VSS straps on M9. The reserved bits 14:9 of ``fast_tdata`` and ``slow_tdata`` are not read by the netlist, so these 12 inputs have no arcs and no slew limit in the Liberty views. With the Liberty views and the flat SDCs, the check recorded a worst functional hold slack of +17.8 ps at FF and -42.4 ps at SS. Hold should be read at FF only, because the minimum delays are exact there and not at SS.
+Run 20 wrote the views described here from its final layout, and ``make check-views`` passed all 51 of its checks on them. The LEF's supply pins are the 30 VDD and 31 VSS straps on M9. The reserved bits 14:9 of ``fast_tdata`` and ``slow_tdata`` are not read by the netlist, so these 12 inputs have no arcs and no slew limit in the Liberty views. With the Liberty views and the flat SDCs, the check recorded a worst functional hold slack of +14.8 ps at FF and -53.0 ps at SS. Hold should be read at FF only, because the minimum delays are exact there and not at SS.

@@ -148,7 +148,7 @@ The tool builds one tree for each clock net: ``clk``, ``ring_clk`` and the outpu
 
 Every pin of both trees, buffers and gates included, is held to a transition of 120 ps in both modes by ``set_max_transition -clock_path``. That is twice sign-off's 60 ps at register clock pins. A slower edge comes from a long wire into a leaf buffer, and such a wire delays its leaf by the same time at both corners while the cells are about 40% faster at FF, so the leaf's registers are late against the mean at one corner and early at the other. With the tool's default leaf clusters of 50 um, run 07 had leaf buffers up to 80 um from their driver, 213 ps edges at SS and 67 ps of wire ahead of one leaf. Its port registers on that leaf needed about 85 ps of hold delay at FF, which cost the migration inputs their setup at SS. The tree is now built with leaf clusters of at most 20 um and a buffer every 40 um, and each leaf buffer is a ``BUFx6f``, which drives a 20 um cluster of up to 30 clock pins within the edge at half the input capacitance and internal energy of the ``BUFx12f`` that the builder picks by itself (runs, run 17). With 30 um clusters, one leaf net of run 14 was routed partly on M2 and gave three register clock pins 71.9 ps at TT, against sign-off's 60 ps. The builder can still leave a branch buffer more than 100 um from some of its leaf buffers (159 ps at SS in run 08), so each group of leaf buffers more than 40 um from its driver gets a buffer of its own at its centre, and a register left on a branch net is moved to the nearest leaf net on the mean. ``make check-physical`` reads the transition at every pin of the tree at each corner and mode, and fails above the limit.
 
-Sign-off holds every port register to 5% of the period (47.05 ps) from the mean arrival, and the tree is built to keep them within 40 ps. The first and last flop of each scan chain count as port registers, so each chain starts and ends on the flops nearest the mean. In run 15 the worst port register was 37.9 ps from the mean at SS on the routed block. The timing ECO still swaps the threshold voltage of the leaf clock buffer of any port register more than 40 ps off the mean, and of its parent where that is not enough, but in run 15 it had none to swap. In release 1.0 the gated branches landed 30 to 50 ps after the ungated registers, and the ECO swapped 12 buffers to bring the worst port register from 52.8 to 38.5 ps.
+Sign-off holds every port register to 5% of the period (47.05 ps) from the mean arrival, and the tree is built to keep them within 40 ps. The first and last flop of each scan chain count as port registers, so each chain starts and ends on the flops nearest the mean. In run 20 the worst port register was 28.3 ps from the mean at SS on the routed block. The timing ECO still swaps the threshold voltage of the leaf clock buffer of any port register more than 40 ps off the mean, and of its parent where that is not enough, but in run 20 it had none to swap. In release 1.0 the gated branches landed 30 to 50 ps after the ungated registers, and the ECO swapped 12 buffers to bring the worst port register from 52.8 to 38.5 ps.
 
 Timing budgets
 --------------

@@ -3,7 +3,7 @@ Run 18: BUFx6f leaf buffers, routed, and the scan_in hold miss
 
 Run 18 is ``make signoff NUM_CORES=8`` from a clean checkout of commit 71df46a, which builds the leaf clusters with ``BUFx6f`` instead of the builder's ``BUFx12f`` (runs, run 17). It took 78 minutes. Its placed database is the same as run 15's, and its clock tree and global route gave the figures of run 17's ``BUFx6f`` trial. Detailed routing ended with 0 violations.
 
-On the routed block, before the ECO, sign-off's timing group read setup at SS 4.2 ps short of the ECO's +10 ps target on one endpoint, and hold at FF +1.4 ps. The ECO swapped 25 cells to SLVT for setup and one for hold, the input buffer ``scan_in_buffer_3`` (LVT to RVT). The four scripts passed, and sign-off failed only ``rebuilt``, since ``views/`` held run 15's views::
+On the routed block, before the ECO, sign-off's timing group read setup at SS -4.2 ps on one endpoint, 14.2 ps short of the ECO's +10 ps target, and hold at FF +1.4 ps. The ECO swapped 25 cells to SLVT for setup and one for hold, the input buffer ``scan_in_buffer_3`` (LVT to RVT). The four scripts passed, and sign-off failed only ``rebuilt``, since ``views/`` held run 15's views::
 
     PASS reset_x_check netlist: outputs=9 unknown=0 core_samples=460 ring_samples=106 until_ns=439.9
     PASS scan_shift_check 9 chains, 7512 flops, longest 930, every chain shifts with its traced length and polarity

@@ -204,3 +204,12 @@ Each run that decided something, with its record in this folder. Slack is at the
      - none
      - none
      - none
+   * - 20, clean make signoff of 3f2a914, release 1.1's layout (sign-off figures of the final layout)
+     - GDS, ECO and a whole sign-off (PASS), then the release sign-off
+     - +14.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 6,755
+     - 47,203
