@@ -123,6 +123,58 @@ eco:
 	cp $(ROUTED)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# Release 1.2: the migration counts, as a functional ECO on release 1.1's final layout
+# Release 1.1's sources stay as they are. The RTL, testbench and model changes are patches in eco/, which
+# are applied to copies under build/eco/src.
+ECO_SOURCES = build/eco/src
+ECO_PATCHES = $(wildcard eco/*.patch)
+.PHONY: eco-sources
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb model tests $(ECO_SOURCES)/
+	for patch in eco/rtl.patch eco/tb.patch eco/model.patch; do \
+	  if [ -f $$patch ]; then patch -s -d $(ECO_SOURCES) -p1 < $$patch || exit 1; fi; \
+	done
+	if [ -f eco/model.patch ]; then python3 $(ECO_SOURCES)/model/make_cases.py; fi
+
+# The patched RTL synthesised alone, as flow variant counters: the ECO's reference netlist for equivalence
+ECO_VARIANT = counters
+ECO_RTL = $(abspath $(ECO_SOURCES))/rtl
+.PHONY: eco-synth
+eco-synth: eco-sources
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$$(ls $(ECO_RTL)/*.sv | sort | tr '\n' ' ')" synth
+
+# The functional ECO on release 1.1's final layout (flow variant eco), written as flow variant counters
+COUNTERS_RESULTS = $(FLOW_WORK)/results/asap7/pamplonita/$(ECO_VARIANT)
+COUNTERS_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run
+.PHONY: counters
+counters:
+	test -s $(COUNTERS_RESULTS)/1_2_yosys.v || { echo "counters: make eco-synth first"; exit 1; }
+	cp $(ECO_RESULTS)/2_floorplan.odb $(COUNTERS_RESULTS)/
+	$(COUNTERS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_counters.tcl RUN_LOG_NAME_STEM=counters_1_patch \
+	  ECO_IN=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+	  ECO_SHIFT_SDC=$(CURDIR)/flow/constraints/pamplonita_shift.sdc \
+	  ECO_CHAINS_IN=$(ECO_RESULTS)/scan_chains.txt ECO_CHAINS_OUT=$(COUNTERS_RESULTS)/scan_chains.txt \
+	  ECO_OUT=$(COUNTERS_RESULTS)/counters_1_placed.odb
+	$(COUNTERS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_counters_route.tcl RUN_LOG_NAME_STEM=counters_2_route \
+	  ECO_IN=$(COUNTERS_RESULTS)/counters_1_placed.odb ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+	  ECO_SHIFT_SDC=$(CURDIR)/flow/constraints/pamplonita_shift.sdc ECO_OUT=$(COUNTERS_RESULTS)/counters_2_routed.odb
+
+# Timing round on the routed patch, one corner a session, then the final report and GDS
+COUNTERS_TIMING = $(COUNTERS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_counters_timing.tcl
+.PHONY: counters-final
+counters-final:
+	$(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_3_setup CORNERS=slow ECO_STEP=setup ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+	  ECO_IN=$(COUNTERS_RESULTS)/counters_2_routed.odb ECO_OUT=$(COUNTERS_RESULTS)/counters_3_setup.odb
+	$(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_4_hold CORNERS=fast ECO_STEP=hold ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+	  ECO_IN=$(COUNTERS_RESULTS)/counters_3_setup.odb ECO_OUT=$(COUNTERS_RESULTS)/counters_4_hold.odb
+	$(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_5_hold_shift CORNERS=fast ECO_STEP=hold \
+	  ECO_SDC=$(CURDIR)/flow/constraints/pamplonita_shift.sdc \
+	  ECO_IN=$(COUNTERS_RESULTS)/counters_4_hold.odb ECO_OUT=$(COUNTERS_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(COUNTERS_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
 # Continuous integration
 # The placement stage ends in flow/place_checks.tcl, which stops the flow on an unconstrained endpoint,
 # a constraint that matches nothing, an illegal macro or a supply pin on no net.
@@ -156,23 +208,47 @@ floorplan-check-selftest:
 model:
 	$(MAKE) -C formal
 
+# Mutant 97 miter, outside CI
+.PHONY: mutant97 mutant97-selftest
+mutant97:
+	formal/mutant97/prove
+
+mutant97-selftest:
+	formal/mutant97/prove selftest
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # Full sign-off from a clean build
-# The flow routes the block, sign-off's timing group times it, the ECO mends what is left, and the ECO's
-# layout is the one that the views, the project's scripts and the whole sign-off run judge. The sign-off
-# verdict is the last line, unless one of the project's scripts failed, which is then said after it.
+# The flow routes release 1.1's block, sign-off's timing group times it, and the timing ECO mends what is
+# left. Release 1.1's views, scripts and sign-off then run beside the functional ECO that adds the
+# migration counts on that layout, and the ECO's own views, scripts and sign-off follow. Each sign-off
+# verdict is the last line of its own run, and a script that failed is said after both.
+COUNTERS_VIEWS = build/views_counters
+COUNTERS_CONFIG = signoff/pamplonita_counters.toml
 signoff:
-	rm -rf $(FLOW_WORK) $(VIEWS) $(ROUTED_SIGNOFF)
+	rm -rf $(FLOW_WORK) $(VIEWS) $(COUNTERS_VIEWS) $(ROUTED_SIGNOFF) build/eco build/verdicts
+	mkdir -p build/verdicts
 	$(MAKE) final
 	$(MAKE) routed-timing
 	$(MAKE) eco
+	$(MAKE) -j 2 signoff-release-1.1 counters-layout
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) RESULTS_VARIANT=$(ECO_VARIANT) VIEWS=$(COUNTERS_VIEWS) \
+	  || echo "release 1.2: one of $(SIGNOFF_SCRIPTS) failed" >> build/verdicts/scripts
+	signoff run $(COUNTERS_CONFIG) -j $(NUM_CORES) --record || echo "release 1.2: SIGNOFF not passed" >> build/verdicts/signoff
+	cat build/verdicts/* 2> /dev/null; test -z "$$(cat build/verdicts/* 2> /dev/null)"
+
+.PHONY: signoff-release-1.1 counters-layout
+signoff-release-1.1:
 	$(MAKE) views
-	scripts=0; $(MAKE) -k $(SIGNOFF_SCRIPTS) || scripts=1; \
-	  verdict=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || verdict=1; \
-	  if [ $$scripts -ne 0 ]; then echo "make signoff: one of $(SIGNOFF_SCRIPTS) failed (see above)"; exit 1; fi; \
-	  exit $$verdict
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) || echo "release 1.1: one of $(SIGNOFF_SCRIPTS) failed" >> build/verdicts/scripts
+	signoff run $(SIGNOFF_CONFIG) -j 6 --record || echo "release 1.1: SIGNOFF not passed" >> build/verdicts/signoff
+
+counters-layout:
+	$(MAKE) eco-synth
+	$(MAKE) counters
+	$(MAKE) counters-final
+	$(MAKE) views RESULTS_VARIANT=$(ECO_VARIANT) VIEWS=$(COUNTERS_VIEWS)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

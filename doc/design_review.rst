@@ -102,3 +102,43 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - serious
      - packets to free or leaving slots are discarded and counted
      - Murphi pipeline model; bench run ``migration``
+
+Release 1.2
+-----------
+
+The plan for the migration counts (specification, Release 1.2) was reviewed before layout work in the same way. E1 to E5 were found in the plan as first written, and E6 onward by a reviewer who was given only the interface document's new text and the ECO's plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - a saturating count stops at 0xFFFF while the other goes on, so after 65,535 events ``ATOM_COUNT`` after - before no longer equals ``ARRIVE_COUNT`` - ``LEAVE_COUNT``
+     - serious
+     - both counts wrap modulo 2^16, and the identity is stated modulo 2^16
+     - bench wrap test, reached by a workload and checked across the wrap
+   * - E2
+     - a count flop on a ``migrate_in`` entry's gated leaf gets an edge only when that entry is written, so arrivals in other cycles are lost. One on a ``ring_clk`` leaf or in chain 8 crosses clock domains.
+     - serious
+     - the counters get a leaf of their own, tapped from an ungated ``clk`` net, and join a ``clk`` chain (0 to 7)
+     - the ECO script stops on a gated or non-``clk`` tap; sign-off ``equiv``, ``crossings``; ``make check-scan``
+   * - E3
+     - 32 new flops on an existing leaf raise its latency and eat the port-skew, hold and setup margins of its sinks
+     - serious
+     - a leaf of their own, whose buffer sits beside the upper net's driver; the script stops if any existing sink moves by more than 1 ps
+     - the ECO script's clock check; sign-off ``clocks`` and ``slack``
+   * - E4
+     - a timing round that runs only on a violation leaves paths between 0 and the +10 ps setup or +6 ps hold targets
+     - medium
+     - the round acts on any path through the patch within its target plus margin
+     - the ECO's timing round logs; sign-off ``slack``
+   * - E5
+     - a ``nets_rerouted`` bound made from the patch's own nets fails when the router moves neighbouring wires
+     - medium
+     - the bound comes from a trial ECO route, with each collateral net explained and a margin stated
+     - sign-off ``frozen`` and the ``nets_rerouted`` goal

@@ -410,12 +410,33 @@ Registers are 16 bits and sit in the core domain. Read-write registers reset to 
      - ``CELL_LO_X``, ``CELL_HI_X``, ``CELL_LO_Y``, ``CELL_HI_Y``, ``CELL_LO_Z``, ``CELL_HI_Z``
      - read-write
      - home cell bounds, top 16 bits of a position
+   * - 0x0E
+     - ``LEAVE_COUNT``
+     - read, any write clears
+     - atom flits sent on ``mig_out_*``, wrapping
+   * - 0x0F
+     - ``ARRIVE_COUNT``
+     - read, any write clears
+     - atoms placed from ``mig_in_*``, wrapping
    * - 0x10 to 0x1F
      - ``FACTOR_0`` to ``FACTOR_15``
      - read-write
      - per-type factor s
 
 While the block is busy or clearing, writes to 0x01 to 0x03 and 0x08 to 0x1F are dropped and set ``STATUS.write_dropped``, so a run always sees one configuration.
+
+Migration counts
+~~~~~~~~~~~~~~~~
+
+``LEAVE_COUNT`` and ``ARRIVE_COUNT`` let the host balance load and check that atoms are conserved across the node. ``LEAVE_COUNT`` counts every atom flit that the block sends on ``mig_out_*``, in a run, a load or an unload. End markers (bit 200 set) are not counted. The flit is counted on the ``clk`` edge that ends the cycle in which it is on ``mig_out_valid``. ``ARRIVE_COUNT`` counts every atom that takes a slot from ``mig_in_*``, a run's arrivals and those of ``LOAD`` alike. The atom is counted on the ``clk`` edge that writes its state word, which ends the cycle in which it takes its slot. The network's end markers and an arrival that waits for a slot in a full cell are not counted.
+
+Both counts are 16 bits and wrap from 0xFFFF to zero. They reset to zero with ``rst_n``, keep their value through ``ring_rst_n`` and are cleared by any write, whatever its data. Their addresses lie in 0x08 to 0x1F, so a write while the block is busy or clearing is dropped and sets ``STATUS.write_dropped``, and the host clears them while the block is idle. Both counts move only while the block is busy, when a write to them is dropped, so a clear never meets a counted event. If one did, the write would clear only what was counted before that edge, as for ``STRAY_COUNT``. Reads are served during a run, and a fetch takes the value counted before its edge, so an event on that edge is seen by the next read.
+
+The counts are kept modulo 2^16 so that the atoms of a cell add up across any number of events. From a clear of both counts, or from a core reset, which clears them and empties the cell, after every complete activity (a run, a load or an unload that has ended, with ``STATUS.busy`` low):
+
+``ATOM_COUNT`` (after) - ``ATOM_COUNT`` (at the clear) = ``ARRIVE_COUNT`` - ``LEAVE_COUNT``, modulo 2^16
+
+For example, a load of 512 atoms into an empty cell followed by an unload gives ``ARRIVE_COUNT`` = ``LEAVE_COUNT`` = 512 and ``ATOM_COUNT`` = 0. After 127 such pairs both counts read 0xFE00, and the 128th brings them to zero again. A saturating count would break the identity once either count reached 0xFFFF.
 
 Resets
 ------
@@ -475,6 +496,14 @@ The table gives the outcome wherever two requests can meet on one slot, register
      - the bit stays set, because the block sets it again in every cycle while the arrival waits and the set wins over the clear
    * - write to ``STRAY_COUNT`` on the ``clk`` edge on which a discarded packet is counted
      - the packet is kept, because the write clears only what was counted before that edge
+   * - write to ``LEAVE_COUNT`` or ``ARRIVE_COUNT`` on the ``clk`` edge on which an event is counted
+     - they never meet, because events are counted only while the block is busy and the write is then dropped
+   * - fetch of ``LEAVE_COUNT`` or ``ARRIVE_COUNT`` on the ``clk`` edge on which an event is counted
+     - the fetch returns the count before that edge
+   * - write to ``LEAVE_COUNT`` or ``ARRIVE_COUNT`` while the block is busy or clearing
+     - dropped, the count goes on and ``STATUS.write_dropped`` is set
+   * - core reset on the edge of a count or of a write to it
+     - the count is zero after the reset and the event is lost with the rest of the cell
    * - ring access during a pass
      - reads served, configuration writes dropped
    * - ring write and read of one register by the core

@@ -309,3 +309,44 @@ RTL freeze
 ----------
 
 The RTL is frozen as it stood for run 05, the first ``make signoff`` from a clean checkout (runs/, run 05). From then on, a change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, and the change and its reason are recorded in runs/. The outline is fixed with it at 183.924 x 141.480 um, and two goals of the sign-off configuration hold it there. The flow, the constraints and the placement inside the outline may still change, and ``make signoff`` rebuilds the block from them.
+
+Release 1.2: migration counts
+-----------------------------
+
+Release 1.2 adds ``LEAVE_COUNT`` and ``ARRIVE_COUNT`` (interface document, Migration counts) to ``regs``. It is made as a functional ECO on release 1.1's final layout, so that the signed-off placement, clock tree and routing stay as they are. Release 1.1's RTL, testbench and flow scripts are left unchanged, and ``make`` still rebuilds release 1.1's layout from them. The RTL, testbench and model changes are patches in ``eco/``, which ``make eco-sources`` applies to a copy under ``build/eco/src``.
+
+Logic
+~~~~~
+
+Each count is a 16-bit register that adds its event and wraps. A write that reaches it loads the event of that cycle, as ``STRAY_COUNT`` does. The events come straight from registers that already exist, so the counts need no pipeline stage of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Event
+     - Registers tapped
+   * - ``LEAVE_COUNT``
+     - ``mig_out_valid`` and not bit 200 of ``mig_out_data``
+     - the two output port registers in ``migrate_out``
+   * - ``ARRIVE_COUNT``
+     - either bank's state write by ``migrate_in``
+     - ``migrate_in``'s two ``state_ce`` registers
+
+Release 1.1's read multiplexer gives zero at 0x0E and 0x0F. The patch therefore leaves it alone and ORs the selected count into the input of each of the 16 read data registers when a fetch addresses 0x0E or 0x0F. The write decode is rebuilt from the handshake's registers (request, acknowledge and ring-in-reset synchronisers), the ring node's held address and direction, and the sequencer's ``activity`` and ``state``, whose sweep states give ``clearing``. The resynthesised RTL has exactly 32 registers more than release 1.1's netlist, the two counts.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+``flow/eco_counters.tcl`` builds the patch cell by cell on release 1.1's final database: 32 scan flops (``SDFHx1``), 194 gates and one clock buffer, 227 cells in all. A carry into bit i of a count is the event NOR a running OR of the complements of the lower bits, since each flop gives only its complement. No start cell is removed, resized or moved. Each cell starts next to the registers that it feeds or taps, the counters next to the read data registers, and the legaliser then moves it to the nearest free sites while every start cell is LOCKED. The script stops if a cell lands east of the west edge of ``u_state_odd``, where the migration buses cross the macro on M6 and run to the east edge.
+
+The counters' 32 flops hang on a leaf of their own. Adding them to an existing leaf would shift its latency and eat the margins of its sinks, and a gated leaf (a ``migrate_in`` entry's, for instance) gets an edge only when its unit is busy, so counts would be lost. The leaf buffer is tapped from an ungated upper ``clk`` net one level above the leaves, and it stands beside that net's driver, as the tap buffers of the clock gates do, so that the net gains one input pin on almost no wire. The script times each upper net within 40 um of the counters with four buffer sizes and both threshold voltages of the smaller ones. It takes the candidate that moves no existing clock sink by more than 1 ps at SS or FF, with placement parasitics before and after, and that lands the counters within the arrivals of the net's other leaves at both corners, nearest the middle. It stops if no candidate qualifies. It reports the touched part of the tree, the counters' clock pin slew and the port registers against the mean arrival at SS before routing.
+
+The flops join the ``clk`` scan chain step nearest to them between two flops of ungated leaves, in nearest-neighbour order, so the chain grows by 32 and keeps its output polarity. Chain 8, which shifts on ``ring_clk``, is never chosen.
+
+Routing and timing
+~~~~~~~~~~~~~~~~~~
+
+The fill is removed, global routing starts incrementally from the routed block, and the nets that the patch made or whose pins it changed lose their wires. Detailed routing then routes them and may move neighbouring wires, fill is placed again and the supplies are connected. A timing round follows in three sessions, setup at SS and hold at FF in both modes, on the layout extracted by the flow. It looks at every path through a patch cell's input and swaps the patch's own gates on a path a threshold voltage faster or slower where the path is within 20 ps (setup: release 1.2's 10 ps and the routed block's 10 ps repair margin) or 15 ps (hold: the correlation's register-path margin, which holds the 6 ps target) of failing. The round runs on any path inside that band, not only on a violation. A swap keeps the footprint, so no wire moves.
+
+The sign-off configuration ``signoff/pamplonita_counters.toml`` judges the result against the patched RTL, with ``[frozen]`` holding ports, pins, pin order, outline, placement and the clock tree of release 1.1's final database, and only the patch's own cells excepted.

@@ -140,6 +140,28 @@ Release sign-off
 
 With the checkout of run 20 at e1349f6, ``signoff run signoff/pamplonita.toml --release -j 8 --out build/signoff/release`` on run 20's layout took 12 minutes and ended in ``SIGNOFF PASS pamplonita: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``record`` passing on 20 figures.
 
+Changes traced after release
+----------------------------
+
+Three figures moved between the releases without a change aimed at them. They were traced from the records of runs 11, 14, 15, 17 and 18, the integration notes as committed with runs 11 and 15, the Liberty views committed from the layouts of run 11 (e52afa3, equal to run 10's), run 15 (23a49a4) and run 20 (3f2a914, which run 20 rebuilt), and run 20's reports, with OpenROAD run again on run 20's final layout in a scratch folder. The layouts of runs 11 and 15 were not kept.
+
+=================================================  ===============  ===============  ===============
+Figure (sign-off unless noted)                     Run 11           Run 15           Run 20
+=================================================  ===============  ===============  ===============
+VDD drop at ``sram_clock_buffer_12``               2.66%, 18.6 mV   2.66%, 18.6 mV   2.79%, 19.6 mV
+total power at TT                                  102.33 mW        102.78 mW        102.16 mW
+port registers of ``clk``                          890              896              895
+worst setup at SS from the force inputs            +152.3 ps        +96.5 ps         +171.6 ps
+``slow_tvalid`` setup, hold arc (SS Liberty view)  27.2, 163.5 ps   157.8, -46.3 ps  59.7, 127.9 ps
+``fast_tvalid`` setup arc (SS Liberty view)        50.9 ps          74.2 ps          94.0 ps
+=================================================  ===============  ===============  ===============
+
+IR drop. The worst VDD point is the east end of the rail shared by rows 6 and 7 (y = 2.97 um) between the odd register files of ``u_acc_slow`` (x = 43.3 to 50.0 um), where the clock buffers of ``acc_odd_hi`` (``sram_clock_buffer_12`` and ``13``, ``BUFx4``, 15.2 uW each) sit beside its clock pins. The voltage falls by 3.7 mV along that piece of rail. Sign-off's own solver script, run again on run 20's layout with its powers, gives the same 19.55 mV, and since the grid is linear it splits into 11.47 mV from the ten SRAMs, 7.36 mV from the four SRAM clock buffers on that rail (3.10 mV from ``sram_clock_buffer_13`` alone) and 0.72 mV from all other cells. The total therefore hardly enters, and the SRAMs drew 88.81 mW in both releases. The buffers' own power cannot give the rise of 0.95 mV either. It would take 2.3 uW less in each of the pair, while their switching power is set by the 25 fF clock pins and their internal power is 2.1 uW each. In the scratch copy, moving ``sram_clock_buffer_13`` 5.4 um west lowers the drop at its partner by 2.5 mV, so at that rate a position about 2 um further west would give 18.6 mV. Runs 14 and 18 read 2.79% as well. Where that buffer stood in runs 11 and 15 was not recorded, so the cause is left open.
+
+Port registers. On run 20's layout, the registers on a timed path from an input or to an output in the functional mode (sign-off's worst path to each endpoint), with the first stage of each reset synchroniser left out, number 895 on ``clk`` and 54 on ``ring_clk`` at all three corners, as sign-off reports. OpenSTA's fan-in and fan-out of every port give the same set, so the count follows the connections and not the timing. 881 are functional, and 16 are the two ends of each ``clk`` chain, of which two are functional as well (``u_migrate_out.mig_out_valid`` ends chain 6 and ``u_migrate_in.mig_in_credit`` chain 7), so 881 + 16 - 2 = 895. Run 20's placement is run 15's (runs 17 and 18), and only the restitch after the clock tree, which ends each chain on the reset flop nearest the mean arrival of that tree, can move a chain end. Run 15's 896 therefore means one chain end on a functional port register instead of two. Its chain file was not kept, so which end it was is open. Chain 7 already ends on ``mig_in_credit`` after placement.
+
+Force inputs. The 96.5 ps was run 15's figure. Re-timed at SS, run 20's worst force input is ``fast_tvalid`` to ``u_ingress_fast.step_closed`` at +171.64 ps, sign-off's figure, with 46.4 ps in its input cell (``HB3xp67``), 54.5 ps in the buffer after it, 204.1 ps of logic and a capture clock 35.1 ps ahead of the reference register. The Liberty views show what changed. From run 15 to run 20 the setup arc of ``slow_tvalid`` fell by 98 ps and its hold arc rose by 174 ps, so in run 15 both its shortest and its longest path were much longer against their clocks, which is what delay added in series at the pin gives. The views leave out the input driver and the derates, so a slack worked out from them (941 ps less the 28 ps uncertainty, the 376 ps input delay, the mean clock arrival at SS and the arc) reads 29 ps above sign-off on both ``tvalid`` paths of run 20. With that offset run 15's ``slow_tvalid`` arc gives about +104 ps, near the 96.5 ps, and no other force input of run 15 comes within 60 ps of it. Run 20 has no hold buffer behind either ``tvalid`` input. Which cells run 15 had there, and why its hold repair added them, is left open.
+
 Not shown
 ---------
 

@@ -90,4 +90,38 @@ As a control, the same miter with the load moved from CLAIM to WRITE failed in f
      - 100 (20 of 20)
      - 100 (20 of 20)
 
-Nothing in the design, the testbench or the mutant set changes. Whether sign-off counts mutant 97 as a survivor depends on the processor time that its first query gets, so a later run can read 95% again. The miter was built from modified copies of the two modules outside the repository (the clock gates rewritten as enables), and it is not committed or run in CI. It covers the RTL from a start of zeros, not the scan netlist and not an arbitrary start state, although the argument above holds for any start in which the design and the mutant agree.
+Nothing in the design, the testbench or the mutant set changes. Whether sign-off counts mutant 97 as a survivor depends on the processor time that its first query gets, so a later run can read 95% again. The proof above was made once from copies of the two modules outside the repository, and it is now kept as a script (below).
+
+Proof script
+------------
+
+``formal/mutant97/prove`` repeats the miter from the RTL as committed. It is run from the project's root, outside CI, by::
+
+    make mutant97             # the proof
+    make mutant97-selftest    # a mutant that changes the ports, which must fail
+
+CI runs only the default target of ``formal/Makefile``, which does not include it. The script writes two copies of ``migrate_in`` into ``build/mutant97/``, the design and the mutant, and the mutant differs only in line 311, where sed turns ``if (state == STATE_CLAIM) begin`` into ``if (1'b1) begin``. Both copies are paired with ``slot_map`` as in ``pamplonita`` (``formal/mutant97/pair.sv``), and SymbiYosys proves that the two pairs give the same value on every output in every cycle. ``free_clear_slot`` is the only signal between the two modules that the pair keeps inside, because the top level connects it to ``slot_map`` alone. The script stops with a FAIL if line 311 and 312 are no longer the CLAIM condition and the load, or if the entry gates' enable in the RTL has changed. Its last line starts with ``PASS mutant97`` or ``FAIL mutant97``, and a time-out (300 s), an undecided proof, a missing tool or a crash is a FAIL.
+
+The proof assumes the following:
+
+* Every register of both copies starts at zero, so that they agree before the first clock. Reset is an input like the others and can be asserted in any cycle, so every state that the pair reaches from that start, through any number of resets, is covered. A start from arbitrary states that agree is not.
+* Every input of the pair is free in every cycle. ``reset``, ``scan_en`` and the clock are shared by the two modules, as at the top level. Nothing constrains the requests that the kick lanes, ``migrate_out`` and the force pipelines send to ``slot_map``, the handshakes or the flits on the link, so the pair sees more than the rest of the block can give it.
+* The four entry clock gates of the receive buffer become clock enables with the ICG's function (ENA or SE at the rising edge), because the proof has one clock.
+* The RTL is read with yosys-slang. The scan netlist is not checked.
+
+ABC runs ``&scorr`` (5,414 registers in the miter, 3,847 after) and then ``pdr``, which finds an inductive invariant, so the proof has no depth limit. In the self-test the load is moved from CLAIM to WRITE, one cycle late, so ``slot_map`` clears the slot of the previous arrival, and the self-test passes only when the proof fails with a counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``make mutant97``
+     - ``Property proved`` (58 s in ``pdr``), ``PASS mutant97 prove``
+     - 79 s
+   * - ``make mutant97-selftest``
+     - counterexample at step 22, ``PASS mutant97 selftest``
+     - 76 s
+
+The table gives the last run of each, one after the other, at one thread each. The proof took 65 to 79 s in four runs. The counterexample of ``pdr`` is not the shortest, and its length changes from run to run (steps 14, 11 and 22 in three runs of the self-test).

@@ -1,0 +1,73 @@
+# Timing round of the functional ECO, one corner a session
+# The routed patch is extracted and timed through every new cell and every tapped net. Where a path misses
+# its release 1.2 target plus the margin that the flow-to-sign-off correlation asks for, the patch's own
+# cells on it are swapped a threshold voltage faster (setup) or slower (hold). Swaps keep footprints and
+# pins, so no wire moves. Start cells are never touched.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_IN)
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_cmd_units -time ns -capacitance fF -resistance kohm
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PAMPLONITA_FLOW_DIR)/layer_rc.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# Patch cells and tapped nets
+set patch [concat [get_cells {counts_* clkbuf_leaf_counts_clk}] [get_cells {u_regs.leave_count* u_regs.arrive_count*}]]
+set patch_names {}
+foreach cell $patch {
+  lappend patch_names [get_full_name $cell]
+}
+set through {}
+foreach cell $patch {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    lappend through $pin
+  }
+}
+
+proc twin {master vt} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_$vt" name
+  return $name
+}
+
+# Targets with margins
+# Setup keeps the 10 ps that the routed block's repair keeps, on top of release 1.2's +10 ps. Hold keeps
+# the correlation's register-path margin, 15 ps, which already holds the +6 ps target.
+set step $::env(ECO_STEP)
+set target [expr {$step eq "setup" ? 0.020 : 0.015}]
+set delay [expr {$step eq "setup" ? "max" : "min"}]
+for {set round 1} {$round <= 3} {incr round} {
+  set swaps 0
+  set worst ""
+  foreach path_end [find_timing_paths -through $through -path_delay $delay -slack_max $target -group_path_count 200 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq ""} {
+      set worst $slack
+    }
+    foreach point [get_property $path_end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq "" || [lsearch -exact $patch_names [get_full_name $cell]] < 0} continue
+      set master [get_property $cell ref_name]
+      if {[string match SDFH* $master] || [string match clkbuf* [get_full_name $cell]]} continue
+      set twin [twin $master [expr {$step eq "setup" ? "SL" : "R"}]]
+      if {$twin ne $master && [get_lib_cells -quiet */$twin] ne ""} {
+        replace_cell $cell $twin
+        utl::report [format "ECO timing: %s %s to %s (%s %.1f ps)" [get_full_name $cell] $master $twin $step [expr {1000 * $slack}]]
+        incr swaps
+      }
+    }
+  }
+  if {$worst eq ""} {
+    utl::report [format "ECO timing: every %s path through the patch has %.0f ps or more" $step [expr {1000 * $target}]]
+  } else {
+    utl::report [format "ECO timing: %s round %d, worst %.1f ps through the patch, %d cells swapped" $step $round [expr {1000 * $worst}] $swaps]
+  }
+  if {$swaps == 0} break
+}
+
+report_checks -through $through -path_delay $delay -group_path_count 5 -format end
+report_checks -through $through -path_delay $delay -digits 4
+write_db $::env(ECO_OUT)

@@ -1,0 +1,45 @@
+include = ["signoff/pamplonita.limits.toml", "signoff/pamplonita.block.toml"]
+name = "pamplonita-counters"
+design = "eco/design.json"
+
+# Release 1.2: the migration counts, a functional ECO on release 1.1's final layout (flow variant counters).
+# make eco-sources writes the patched RTL and bench that eco/design.json names.
+[vars]
+variant = "counters"
+
+[files]
+synth = "build/flow/results/asap7/pamplonita/counters/1_2_yosys.v"
+odb = "build/flow/results/asap7/pamplonita/counters/6_final.odb"
+gds = "build/flow/results/asap7/pamplonita/counters/6_final.gds"
+
+# The ECO leaves release 1.1's layout as it was, but for its own cells and the nets that they touch.
+[frozen]
+start = "build/flow/results/asap7/pamplonita/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["counts_*", "u_regs.leave_count*", "u_regs.arrive_count*", "clkbuf_leaf_counts_clk"]
+reason = "the ECO's own cells: counts_* are the counters' logic and read path, u_regs.leave_count* and u_regs.arrive_count* their 32 scan flops, which join the clock tree as sinks of their own leaf, and clkbuf_leaf_counts_clk that leaf's buffer, a new cell of the tree"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Views of release 1.2, written by make views from the ECO's layout and committed in views/release_1.2/
+[[rebuilt]]
+committed = "views/release_1.2/pamplonita.lef"
+built = "build/views_counters/pamplonita.lef"
+
+[[rebuilt]]
+committed = "views/release_1.2/pamplonita_ss.lib"
+built = "build/views_counters/pamplonita_ss.lib"
+
+[[rebuilt]]
+committed = "views/release_1.2/pamplonita_ff.lib"
+built = "build/views_counters/pamplonita_ff.lib"
+
+[[rebuilt]]
+committed = "views/release_1.2/pamplonita_func.sdc"
+built = "build/views_counters/pamplonita_func.sdc"
+
+[[rebuilt]]
+committed = "views/release_1.2/pamplonita_shift.sdc"
+built = "build/views_counters/pamplonita_shift.sdc"
