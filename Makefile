@@ -154,12 +154,8 @@ counters:
 	cp $(ECO_RESULTS)/2_floorplan.odb $(COUNTERS_RESULTS)/
 	$(COUNTERS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_counters.tcl RUN_LOG_NAME_STEM=counters_1_patch \
 	  ECO_IN=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  ECO_SHIFT_SDC=$(CURDIR)/flow/constraints/pamplonita_shift.sdc \
 	  ECO_CHAINS_IN=$(ECO_RESULTS)/scan_chains.txt ECO_CHAINS_OUT=$(COUNTERS_RESULTS)/scan_chains.txt \
-	  ECO_OUT=$(COUNTERS_RESULTS)/counters_1_placed.odb
-	$(COUNTERS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_counters_route.tcl RUN_LOG_NAME_STEM=counters_2_route \
-	  ECO_IN=$(COUNTERS_RESULTS)/counters_1_placed.odb ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  ECO_SHIFT_SDC=$(CURDIR)/flow/constraints/pamplonita_shift.sdc ECO_OUT=$(COUNTERS_RESULTS)/counters_2_routed.odb
+	  ECO_PLACED=$(COUNTERS_RESULTS)/counters_1_placed.odb ECO_OUT=$(COUNTERS_RESULTS)/counters_2_routed.odb
 
 # Timing round on the routed patch, one corner a session, then the final report and GDS
 COUNTERS_TIMING = $(COUNTERS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_counters_timing.tcl
@@ -174,6 +170,19 @@ counters-final:
 	  ECO_IN=$(COUNTERS_RESULTS)/counters_4_hold.odb ECO_OUT=$(COUNTERS_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(COUNTERS_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# Release 1.1's clock arrivals and the paths from the tapped registers, on the start layout and on the
+# ECO's, each extracted by the flow, at SS and FF
+.PHONY: counters-report
+counters-report:
+	for corner in slow fast; do \
+	  $(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_report_before_$$corner CORNERS=$$corner ECO_STEP=report \
+	    ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO_IN=$(ECO_RESULTS)/6_final.odb \
+	    ECO_ARRIVALS=$(COUNTERS_RESULTS)/clock_arrivals_$$corner.txt || exit 1; \
+	  $(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_report_after_$$corner CORNERS=$$corner ECO_STEP=report \
+	    ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO_IN=$(COUNTERS_RESULTS)/6_final.odb \
+	    ECO_BEFORE=$(COUNTERS_RESULTS)/clock_arrivals_$$corner.txt || exit 1; \
+	done
 
 # Continuous integration
 # The placement stage ends in flow/place_checks.tcl, which stops the flow on an unconstrained endpoint,
@@ -248,6 +257,7 @@ counters-layout:
 	$(MAKE) eco-synth
 	$(MAKE) counters
 	$(MAKE) counters-final
+	$(MAKE) counters-report
 	$(MAKE) views RESULTS_VARIANT=$(ECO_VARIANT) VIEWS=$(COUNTERS_VIEWS)
 
 clean-flow:

@@ -85,8 +85,12 @@ proc clock_arrivals {} {
 }
 set arrivals_before [clock_arrivals]
 
-# The fill leaves the rows
+# Routing state of the start layout
+# The fill leaves the rows, and global routing starts from the routed block before the first edit, so
+# that it routes only the nets that the patch makes or changes.
 remove_fillers
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
 
 # Events
 set marker [wire counts_marker]
@@ -456,9 +460,9 @@ set chain ""
 foreach line [split [read [open $::env(ECO_CHAINS_IN)]] "\n"] {
   if {[regexp {^chain (\d+) clock (\S+) flops (\d+) (.*)$} $line -> chain clock size rest]} {
     dict set chains $chain header [list $clock $rest]
-    dict set chains $chain flops {}
+    set chain_flops($chain) {}
   } elseif {[string trim $line] ne ""} {
-    dict lappend chains $chain flops [string trim $line]
+    lappend chain_flops($chain) [string trim $line]
   }
 }
 lassign [mean_point $flops] home_x home_y
@@ -466,7 +470,7 @@ set best ""
 foreach chain [dict keys $chains] {
   lassign [dict get $chains $chain header] clock
   if {$clock ne "clk"} continue
-  set members [dict get $chains $chain flops]
+  set members $chain_flops($chain)
   for {set index 0} {$index < [llength $members] - 1} {incr index} {
     set cost 0
     foreach name [lrange $members $index [expr {$index + 1}]] {
@@ -484,7 +488,8 @@ foreach chain [dict keys $chains] {
   }
 }
 lassign $best cost chain index
-set members [dict get $chains $chain flops]
+set target_chain $chain
+set members $chain_flops($chain)
 set first [$block findInst [lindex $members $index]]
 set last [$block findInst [lindex $members [expr {$index + 1}]]]
 set order {}
@@ -516,17 +521,111 @@ set names {}
 foreach flop $order {
   lappend names [$flop getName]
 }
-dict set chains $chain flops [linsert $members [expr {$index + 1}] {*}$names]
+set chain_flops($chain) [linsert $members [expr {$index + 1}] {*}$names]
 set file [open $::env(ECO_CHAINS_OUT) w]
 foreach chain [lsort -integer [dict keys $chains]] {
   lassign [dict get $chains $chain header] clock rest
-  set members [dict get $chains $chain flops]
+  set members $chain_flops($chain)
   puts $file "chain $chain clock $clock flops [llength $members] $rest"
   foreach name $members {
     puts $file "  $name"
   }
 }
 close $file
-utl::report "ECO: counters in chain $chain between [$first getName] and [$last getName]"
+utl::report "ECO: counters in chain $target_chain between [$first getName] and [$last getName]"
 
+write_db $::env(ECO_PLACED)
+
+# Port registers against the mean clock arrival at SS, as sign-off measures them
+set registers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match SDFH* [get_property $cell ref_name]]} continue
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne "clk"} continue
+  dict set registers [get_full_name $cell] [lindex [dict get $arrivals_after [get_full_name $pin]] 0]
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+# Registers reached from an input port or reaching an output port through logic alone. Path ends of
+# find_timing_paths crash this OpenROAD with both corners loaded, so the cones are walked in the database.
+set port_registers {}
+set seen {}
+set queue {}
+foreach port [$block getBTerms] {
+  if {![regexp {^(fast_|slow_|pos_|mig_|scan_in|scan_out)} [$port getName]] || [$port getNet] eq "NULL"} continue
+  lappend queue [list [$port getNet] [expr {[$port getIoType] eq "INPUT" ? "out" : "in"}]]
+}
+while {[llength $queue]} {
+  set queue [lassign $queue item]
+  lassign $item net way
+  if {[dict exists $seen "[$net getName] $way"]} continue
+  dict set seen "[$net getName] $way" 1
+  set iterms {}
+  if {$way eq "out"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend iterms $iterm
+      }
+    }
+  } elseif {[$net getFirstOutput] ne "NULL"} {
+    set iterms [list [$net getFirstOutput]]
+  }
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[dict exists $registers $name]} {
+        lappend port_registers $name
+      }
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} continue
+    foreach other [$inst getITerms] {
+      set next [$other getNet]
+      if {$next eq "NULL" || [$next getSigType] ne "SIGNAL"} continue
+      if {($way eq "out" && [$other isOutputSignal]) || ($way eq "in" && [$other isInputSignal])} {
+        lappend queue [list $next $way]
+      }
+    }
+  }
+}
+set skew 0.0
+foreach register [lsort -unique $port_registers] {
+  set skew [expr {max($skew, abs([dict get $registers $register] - $mean))}]
+}
+utl::report [format "ECO: %d port registers, at most %.1f ps from the mean clock arrival at SS (placement estimate)" \
+  [llength [lsort -unique $port_registers]] [expr {1000 * $skew}]]
+
+# Routing
+# The nets that the patch made, and those whose pins it changed, lose their wires. The router also rips
+# up neighbours where it must, and the frozen check counts every net whose wires changed.
+set touched {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
+lappend touched [[$last findITerm SI] getNet]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "ECO: [llength $touched] nets to route"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/counters_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/counters_antennas.log
+
+# Fill and supply
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
 write_db $::env(ECO_OUT)
+if {![design_is_routed -verbose]} {
+  utl::error FLW 926 "ECO: unrouted nets remain"
+}

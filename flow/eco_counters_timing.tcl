@@ -13,7 +13,52 @@ set_propagated_clock [all_clocks]
 set_cmd_units -time ns -capacitance fF -resistance kohm
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PAMPLONITA_FLOW_DIR)/layer_rc.tcl
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/$::env(RUN_LOG_NAME_STEM).spef
+write_spef $spef
+read_spef $spef
+
+# Clock arrivals and tapped-register paths, before and after
+# On the start database (ECO_STEP report, ECO_BEFORE unset) this writes every clock pin's arrival and the
+# worst paths from the tapped registers. On the ECO's layout it compares the arrivals with that file.
+set tapped_registers [get_cells {u_migrate_out.mig_out_valid$_SDFF_PN0_ u_migrate_out.mig_out_data[200]$_SDFFCE_PN1P_
+  u_migrate_in.state_ce[0]$_SDFF_PN0_ u_migrate_in.state_ce[1]$_SDFF_PN0_ u_core_reset_sync.sync_out$_DFF_P_
+  u_regs.u_request_sync.sync_out$_DFF_P_ u_regs.access_acknowledge$_SDFFE_PP0P_ u_regs.u_ring_reset_sync.sync_out$_DFF_P_
+  u_ring_node.access_write$_SDFFE_PP1P_ u_ring_node.access_address* u_sequencer.activity* u_sequencer.state*}]
+if {$::env(ECO_STEP) eq "report"} {
+  set delay [expr {$::env(CORNERS) eq "slow" ? "max" : "min"}]
+  utl::report "ECO report: worst $delay paths from the tapped registers"
+  report_checks -from $tapped_registers -path_delay $delay -group_path_count 30 -endpoint_path_count 1 -format end
+  foreach port {mig_out_valid {mig_out_data[200]}} {
+    report_checks -to [get_ports $port] -path_delay $delay -format end
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    dict set arrivals [get_full_name $pin] [get_property $pin [expr {$delay eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]]
+  }
+  if {[info exists ::env(ECO_BEFORE)]} {
+    set file [open $::env(ECO_BEFORE)]
+    set before [read $file]
+    close $file
+    set moved 0.0
+    set moved_pin ""
+    dict for {pin arrival} $before {
+      set change [expr {[dict get $arrivals $pin] - $arrival}]
+      if {abs($change) > abs($moved)} {
+        set moved $change
+        set moved_pin $pin
+      }
+    }
+    utl::report [format "ECO report: largest move of a release 1.1 clock pin at %s on the extracted layout %+.2f ps (%s)" \
+      $::env(CORNERS) [expr {1000 * $moved}] $moved_pin]
+  } else {
+    set file [open $::env(ECO_ARRIVALS) w]
+    puts $file $arrivals
+    close $file
+  }
+  exit
+}
 
 # Patch cells and tapped nets
 set patch [concat [get_cells {counts_* clkbuf_leaf_counts_clk}] [get_cells {u_regs.leave_count* u_regs.arrive_count*}]]
