@@ -142,3 +142,48 @@ The plan for the migration counts (specification, Release 1.2) was reviewed befo
      - medium
      - the bound comes from a trial ECO route, with each collateral net explained and a margin stated
      - sign-off ``frozen`` and the ``nets_rerouted`` goal
+   * - E6
+     - the ``LEAVE_COUNT`` event taps two output port registers at the east edge. A gate beside them would stand in the migration band, and without it each port register's output net gains a branch of about 70 um, which the timing round does not time because those paths pass through no patch gate.
+     - medium
+     - the event gate stays west of ``u_state_odd`` with the rest of the patch, and the ECO reports the paths from every tapped register, at SS and FF, before and after
+     - the ECO's before-and-after report; sign-off ``slack`` on the ``mig_out_*`` budgets
+   * - E7
+     - the upper ``clk`` net that feeds the new leaf is routed again, the 1 ps rule is judged on placement parasitics, which have been 19 ps off on one net (run 18), and detailed routing may move clock trunks, so sinks under that net can shift more on the routed layout
+     - serious
+     - the ECO compares every release 1.1 clock pin's arrival on the extracted layout with the start layout's, at SS and FF, and reports the largest move
+     - the ECO's before-and-after report; sign-off ``clocks`` and ``slack`` on the whole block
+   * - E8
+     - 32 clock pins on one leaf, with its buffer beside an upper net's driver, is the long-wire leaf that gave 213 ps edges in run 07
+     - medium
+     - the script reports the counters' clock pin slew before routing (57.6 ps at SS in the trial), and sign-off's 60 ps at TT and the constraints' 120 ps judge the routed tree
+     - sign-off ``clocks``; ``make check-physical`` on the ECO's layout
+   * - E9
+     - the counters join a chain between two flops chosen by distance, so the step into the first counter or out of the last can go to a later clock with only a wire between, and fail hold in shift mode at FF. No patch gate sits on those paths for the timing round to swap.
+     - medium
+     - the script reports hold into every new shift step under the shift constraints, and the timing round reports the worst shift hold through the patch. A miss is left to a hold buffer in a further round.
+     - sign-off ``slack`` (shift, FF); ``make check-scan`` on the ECO's netlist
+   * - E10
+     - the frozen check excepts the patch's cells but does not say which connections of start cells may change, so a wrong reconnection of a start cell could pass it
+     - medium
+     - the connections are proved instead: sign-off's ``equiv`` against the resynthesised patched RTL and ``rtl`` against the patched RTL, and the bench on both netlists
+     - sign-off ``equiv``, ``rtl`` and ``gatesim`` of the ECO configuration
+   * - E11
+     - a clear of a count on the edge of a counted event cannot happen, because counts move only while the block is busy and such a write is then dropped, so the rule that the write keeps that event cannot be tested at the ports
+     - low
+     - the interface document says that the two never meet, and the bench lands timed clears on counted edges and requires them to be dropped
+     - bench run ``counts``
+   * - E12
+     - the wrap example said that 128 pairs of 512-atom loads and unloads bring the counts from 0xFE00 to zero, which takes one pair
+     - low
+     - corrected: 127 pairs reach 0xFE00 and the 128th zero
+     - bench run ``counts`` (wrap from a clear)
+   * - E13
+     - a core reset after a clear leaves ``ATOM_COUNT`` at zero and both counts at zero, so an identity counted from the earlier clear fails
+     - low
+     - the interface document counts the identity from a clear or from a core reset
+     - bench runs ``counts``, ``reset_traffic``, ``reset_random``
+   * - E14
+     - no bench run checked the counts
+     - serious
+     - run ``counts``: migration-heavy runs at k = 1, 2, 4 and 8, timed fetches and clears on counted edges, ring and core resets, and the wrap over 128 load and unload pairs; every other run checks the counts and the identity after each activity
+     - bench run ``counts``

@@ -308,21 +308,6 @@ proc ungated {net} {
   }
 }
 
-proc leaf_sinks {upper skip} {
-  set sinks {}
-  foreach iterm [$upper getITerms] {
-    set buffer [$iterm getInst]
-    if {[$iterm isOutputSignal] || $buffer eq $skip} continue
-    if {![string match clkbuf_leaf_* [$buffer getName]]} continue
-    foreach sink [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK"} {
-        lappend sinks "[string map {\\ {}} [[$sink getInst] getName]]/CLK"
-      }
-    }
-  }
-  return $sinks
-}
-
 lassign [centre $clock_buffer] home_x home_y
 set candidates {}
 foreach inst [$block getInsts] {
@@ -343,19 +328,7 @@ set own_pins {}
 foreach flop $flops {
   lappend own_pins "[string map {\\ {}} [$flop getName]]/CLK"
 }
-proc place_beside {inst upper where} {
-  lassign [centre $inst] x y
-  set nearest ""
-  foreach iterm [$upper getITerms] {
-    set load [$iterm getInst]
-    if {$load eq $inst || ($where eq "driver") != [$iterm isOutputSignal]} continue
-    lassign [centre $load] lx ly
-    set distance [expr {hypot($lx - $x, $ly - $y)}]
-    if {$nearest eq "" || $distance < $near} {
-      set nearest $load
-      set near $distance
-    }
-  }
+proc place_beside {inst nearest} {
   $inst setLocation {*}[centre $nearest]
   foreach other [[ord::get_db_block] getInsts] {
     if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
@@ -374,16 +347,40 @@ proc place_beside {inst upper where} {
 # The buffer stands beside the net's driver, as the tap buffers of the clock gates do, so that the upper
 # net gains one input pin on almost no wire ahead of its other loads. Beside the leaf buffer nearest the
 # counters it moved the net's sinks twice as much.
+# Neighbours are the registers of ungated clk leaves within 20 um of the counters, the read data
+# registers among them, which exchange data with the counters.
+lassign [mean_point $flops] flops_x flops_y
+set neighbours {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $flops $inst] >= 0} continue
+  if {![regexp {^clknet_leaf_[0-9]+_clk$} [[[$inst findITerm CLK] getNet] getName]]} continue
+  lassign [centre $inst] x y
+  if {hypot($x - $flops_x, $y - $flops_y) <= 20000} {
+    lappend neighbours "[string map {\\ {}} [$inst getName]]/CLK"
+  }
+}
+utl::report "ECO: [llength $neighbours] neighbouring registers within 20 um of the counters"
+
 set best ""
 set relocked {}
 foreach upper $candidates {
- foreach where {driver} {
+  set places [list [[$upper getFirstOutput] getInst]]
+  set loads {}
+  foreach iterm [$upper getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getInst]] x y
+      lappend loads [list [expr {hypot($x - $home_x, $y - $home_y)}] [$iterm getInst]]
+    }
+  }
+  foreach load [lrange [lsort -real -index 0 $loads] 0 2] {
+    lappend places [lindex $load 1]
+  }
+ foreach beside $places {
+  set where [expr {$beside eq [lindex $places 0] ? "driver" : "leaf buffer"}]
   [$clock_buffer findITerm A] connect $upper
-  $clock_buffer setLocation $home_x $home_y
-  set beside [place_beside $clock_buffer $upper $where]
-  set neighbours [leaf_sinks $upper $clock_buffer]
-  foreach master {BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_L BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_L} {
+  foreach master {BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_L} {
     replace_cell clkbuf_leaf_counts_clk $master
+    place_beside $clock_buffer $beside
     set arrivals [clock_arrivals]
     set moved 0.0
     set moved_pin ""
@@ -425,25 +422,51 @@ foreach upper $candidates {
 if {$best eq ""} {
   utl::error FLW 924 "ECO: no ungated upper clk net takes the counters' leaf within 1 ps of its sinks and among its neighbours"
 }
+# Each size is legalised on its own, since the buffers differ in width.
 lassign $best offset upper master place
 [$clock_buffer findITerm A] connect $upper
 replace_cell clkbuf_leaf_counts_clk $master
 $clock_buffer setLocation {*}$place
+foreach inst [$block getInsts] {
+  if {$inst ne $clock_buffer && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend relocked $inst
+  }
+}
+detailed_placement
+foreach inst $relocked {
+  $inst setPlacementStatus PLACED
+}
+set relocked {}
+check_placement -verbose
+if {[lrange [$clock_buffer getLocation] 0 1] ne [lrange $place 0 1]} {
+  utl::error FLW 927 "ECO: the chosen leaf buffer moved when legalised again"
+}
 utl::report "ECO: counters' leaf buffer clkbuf_leaf_counts_clk ($master) on [$upper getName]"
 
 # Touched part of the tree
 set arrivals_after [clock_arrivals]
+set moved 0.0
+dict for {pin before} $arrivals_before {
+  foreach old $before new [dict get $arrivals_after $pin] {
+    set moved [expr {max($moved, abs($new - $old))}]
+  }
+}
+utl::report [format "ECO: largest move of an existing clock sink %.2f ps" [expr {1000 * $moved}]]
+if {$moved > 0.001} {
+  utl::error FLW 928 "ECO: an existing clock sink moved by more than 1 ps"
+}
 foreach corner {SS FF} index {0 1} {
   set own {}
   foreach pin $own_pins {
     lappend own [lindex [dict get $arrivals_after $pin] $index]
   }
   set range {}
-  foreach pin [leaf_sinks $upper $clock_buffer] {
+  foreach pin $neighbours {
     lappend range [lindex [dict get $arrivals_after $pin] $index]
   }
-  utl::report [format "ECO: %s latency of the counters %.1f to %.1f ps, of the other leaves of %s %.1f to %.1f ps" $corner \
-    [expr {1000 * [tcl::mathfunc::min {*}$own]}] [expr {1000 * [tcl::mathfunc::max {*}$own]}] [$upper getName] \
+  utl::report [format "ECO: %s latency of the counters %.1f to %.1f ps, of their neighbours %.1f to %.1f ps" $corner \
+    [expr {1000 * [tcl::mathfunc::min {*}$own]}] [expr {1000 * [tcl::mathfunc::max {*}$own]}] \
     [expr {1000 * [tcl::mathfunc::min {*}$range]}] [expr {1000 * [tcl::mathfunc::max {*}$range]}]]
 }
 set slew 0.0
@@ -624,8 +647,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/counters_antennas.log
 # Fill and supply
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement
 write_db $::env(ECO_OUT)
+check_placement -verbose
 if {![design_is_routed -verbose]} {
   utl::error FLW 926 "ECO: unrouted nets remain"
 }
