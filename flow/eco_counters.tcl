@@ -322,8 +322,8 @@ foreach inst [$block getInsts] {
 }
 
 # Each candidate net and buffer size is timed with the buffer in place. The choice moves no existing sink
-# by more than 1 ps and lands the counters within the arrivals of the net's other leaves at both corners,
-# nearest the middle of that range.
+# by more than 1 ps, lands the counters within the arrivals of their neighbours at both corners, nearest
+# the middle of that range, and gives their clock pins at most 60 ps at SS, sign-off's limit at TT.
 set own_pins {}
 foreach flop $flops {
   lappend own_pins "[string map {\\ {}} [$flop getName]]/CLK"
@@ -410,9 +410,14 @@ foreach upper $candidates {
       }
       set offset [expr {max($offset, abs([tcl::mathfunc::max {*}$own] + [tcl::mathfunc::min {*}$own] - $low - $high) / 2)}]
     }
-    utl::report [format "ECO: clock candidate %s beside its %s %s with %s, existing sinks moved %.2f ps (%s), counters %s their neighbours, %.1f ps off the middle" \
-      [$upper getName] $where [$beside getName] $master [expr {1000 * $moved}] $moved_pin [expr {$inside ? "within" : "outside"}] [expr {1000 * $offset}]]
-    if {$moved <= 0.001 && $inside && ($best eq "" || $offset < [lindex $best 0])} {
+    set slew 0.0
+    foreach pin $own_pins {
+      set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+    }
+    utl::report [format "ECO: clock candidate %s beside its %s %s with %s, existing sinks moved %.2f ps (%s), counters %s their neighbours, %.1f ps off the middle, slew %.1f ps" \
+      [$upper getName] $where [$beside getName] $master [expr {1000 * $moved}] $moved_pin [expr {$inside ? "within" : "outside"}] \
+      [expr {1000 * $offset}] [expr {1000 * $slew}]]
+    if {$moved <= 0.001 && $inside && $slew <= 0.060 && ($best eq "" || $offset < [lindex $best 0])} {
       set best [list $offset $upper $master [$clock_buffer getLocation]]
     }
   }
@@ -420,7 +425,7 @@ foreach upper $candidates {
  }
 }
 if {$best eq ""} {
-  utl::error FLW 924 "ECO: no ungated upper clk net takes the counters' leaf within 1 ps of its sinks and among its neighbours"
+  utl::error FLW 924 "ECO: no ungated upper clk net takes the counters' leaf within 1 ps of its sinks, among its neighbours and within 60 ps of slew"
 }
 # Each size is legalised on its own, since the buffers differ in width.
 lassign $best offset upper master place
