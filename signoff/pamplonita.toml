@@ -10,6 +10,15 @@ synth = "build/flow/results/asap7/pamplonita/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/pamplonita/$variant/6_final.odb"
 gds = "build/flow/results/asap7/pamplonita/$variant/6_final.gds"
 
+# The outline, fixed at RTL freeze (run 05)
+[[goal]]
+figure = "die_width_um"
+max = 183.924
+
+[[goal]]
+figure = "die_height_um"
+max = 141.48
+
 # Views of the release, written by make views and committed in views/
 [[rebuilt]]
 committed = "views/pamplonita.lef"

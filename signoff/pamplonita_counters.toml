@@ -12,6 +12,15 @@ synth = "build/flow/results/asap7/pamplonita/counters/1_2_yosys.v"
 odb = "build/flow/results/asap7/pamplonita/counters/6_final.odb"
 gds = "build/flow/results/asap7/pamplonita/counters/6_final.gds"
 
+# The outline, fixed at RTL freeze (run 05)
+[[goal]]
+figure = "die_width_um"
+max = 183.924
+
+[[goal]]
+figure = "die_height_um"
+max = 141.48
+
 # The ECO leaves release 1.1's layout as it was, but for its own cells and the nets that they touch.
 [frozen]
 start = "build/flow/results/asap7/pamplonita/eco/6_final.odb"
