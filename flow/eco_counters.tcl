@@ -493,7 +493,21 @@ foreach line [split [read [open $::env(ECO_CHAINS_IN)]] "\n"] {
     lappend chain_flops($chain) [string trim $line]
   }
 }
+# A step into the counters must come from a flop clocked no earlier than any counter, and the step out
+# of them must go to one clocked no later, at SS and at FF, or the two new steps lose hold. In the third
+# trial the nearest step began on a leaf 26 ps earlier at FF, and its hold came to +4.2 ps.
 lassign [mean_point $flops] home_x home_y
+foreach index {0 1} {
+  set own {}
+  foreach pin $own_pins {
+    lappend own [lindex [dict get $arrivals_after $pin] $index]
+  }
+  set own_early($index) [tcl::mathfunc::min {*}$own]
+  set own_late($index) [tcl::mathfunc::max {*}$own]
+}
+proc arrival_of {inst index} {
+  return [lindex [dict get $::arrivals_after "[string map {\\ {}} [$inst getName]]/CLK"] $index]
+}
 set best ""
 foreach chain [dict keys $chains] {
   lassign [dict get $chains $chain header] clock
@@ -501,9 +515,14 @@ foreach chain [dict keys $chains] {
   set members $chain_flops($chain)
   for {set index 0} {$index < [llength $members] - 1} {incr index} {
     set cost 0
-    foreach name [lrange $members $index [expr {$index + 1}]] {
-      set inst [$block findInst $name]
-      if {![regexp {^clknet_leaf_[0-9]+_clk$} [[[$inst findITerm CLK] getNet] getName]]} {
+    set step [list [$block findInst [lindex $members $index]] [$block findInst [lindex $members [expr {$index + 1}]]]]
+    foreach corner {0 1} {
+      if {[arrival_of [lindex $step 0] $corner] < $own_late($corner) || [arrival_of [lindex $step 1] $corner] > $own_early($corner)} {
+        set cost -1
+      }
+    }
+    foreach inst $step {
+      if {$cost < 0 || ![regexp {^clknet_leaf_[0-9]+_clk$} [[[$inst findITerm CLK] getNet] getName]]} {
         set cost -1
         break
       }
@@ -514,6 +533,9 @@ foreach chain [dict keys $chains] {
       set best [list $cost $chain $index]
     }
   }
+}
+if {$best eq ""} {
+  utl::error FLW 929 "ECO: no step of a clk chain runs from a later to an earlier clock around the counters"
 }
 lassign $best cost chain index
 set target_chain $chain
@@ -560,7 +582,9 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
 }
 close $file
-utl::report "ECO: counters in chain $target_chain between [$first getName] and [$last getName]"
+utl::report [format "ECO: counters in chain %d between %s and %s, clocked at %.1f and %.1f ps at FF against %.1f to %.1f ps" \
+  $target_chain [$first getName] [$last getName] [expr {1000 * [arrival_of $first 1]}] [expr {1000 * [arrival_of $last 1]}] \
+  [expr {1000 * $own_early(1)}] [expr {1000 * $own_late(1)}]]
 
 write_db $::env(ECO_PLACED)
 
