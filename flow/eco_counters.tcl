@@ -106,7 +106,7 @@ gate AND2x2 counts_arrive_idle_and [list A $write_even_n B $write_odd_n Y $idle(
 
 # Access decode
 # act is the regs handshake's act: request seen, not yet acknowledged, ring not in reset.
-set act_nand [wire counts_act_nand]
+set act_nand [wire counts_act_n]
 set act [wire counts_act]
 gate NAND2x1 counts_act_nand [list A $acknowledge_n B $ring_reset_n Y $act_nand]
 gate NOR2x1 counts_act_nor [list A $request_n B $act_nand Y $act]
