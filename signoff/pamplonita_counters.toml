@@ -25,12 +25,32 @@ max = 141.48
 [frozen]
 start = "build/flow/results/asap7/pamplonita/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["counts_*", "u_regs.leave_count*", "u_regs.arrive_count*", "clkbuf_leaf_counts_clk"]
-reason = "the ECO's own cells: counts_* are the counters' logic and read path, u_regs.leave_count* and u_regs.arrive_count* their 32 scan flops, which join the clock tree as sinks of their own leaf, and clkbuf_leaf_counts_clk that leaf's buffer, a new cell of the tree"
+except = ["u_regs.leave_count*", "u_regs.arrive_count*", "clkbuf_leaf_counts_clk"]
+reason = "the ECO's own cells that the clock tree sees: u_regs.leave_count* and u_regs.arrive_count* are the counters' 32 scan flops, new sinks of a leaf of their own, and clkbuf_leaf_counts_clk is that leaf's buffer"
+
+# Only the patch's own 227 cells are added, and no start cell is removed, resized or moved.
+[[goal]]
+figure = "cells_added"
+max = 227
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The bound is the trial ECO's 31,453 rerouted nets (runs, run 21) with 5% to spare. The router gave
+# new wires to most nets of the block there, not only to the patch's, so this bounds the router's
+# collateral and does not explain it net by net.
+[[goal]]
+figure = "nets_rerouted"
+max = 33000
 
 # Views of release 1.2, written by make views from the ECO's layout and committed in views/release_1.2/
 [[rebuilt]]
