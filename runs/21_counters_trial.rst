@@ -52,4 +52,15 @@ The counters join chain 4 between ``u_regs.access_read_data[7]`` and ``u_regs.ac
 Routing
 -------
 
-The first route split the patch and the routing into two sessions. Global routing was started incrementally in the second one, and the patch's pins were connected again to mark their nets, but the router left all 227 new nets without wires (``FLW-0926``), while the 38 tapped nets whose wires had been removed were routed. Global routing now starts before the first edit, in the session that makes the patch, as the documented order has it. Detailed routing kept the wires of all but 134 of the 48,505 nets of the start layout in that first route, among them the clock trunks ``clknet_0_clk``, ``clknet_1_0_0_clk`` and ``clknet_1_1_0_clk``. It takes about 25 minutes, most of it in the first pass over the whole block (377 violations after it, none after the fourth pass).
+The first route split the patch and the routing into two sessions. Global routing was started incrementally in the second one, and the patch's pins were connected again to mark their nets, but the router left all 227 new nets without wires (``FLW-0926``), while the 38 tapped nets whose wires had been removed were routed. In that route detailed routing kept the wires of all but 134 of the 48,505 nets of the start layout (by each net's wire length and shape count), among them the clock trunks ``clknet_0_clk``, ``clknet_1_0_0_clk`` and ``clknet_1_1_0_clk``.
+
+Global routing now starts before the first edit, in the session that makes the patch, as the documented order has it, and every net is routed (626 violations after the first pass of detailed routing, none after the fifth, 25 minutes). That route, however, gave new wires to almost every net of the block: sign-off's ``frozen`` check on the last trial's layout counted 31,453 rerouted nets, with 227 cells added and none removed, resized or moved, and ports, pins, pin order, outline, placement and clock tree unchanged but for the counters' leaf. Why the incremental global route hands the whole block to the detailed router in one session and not in the other was not traced. The ``nets_rerouted`` goal is set from this trial with 5% to spare, so it bounds the router's collateral without explaining it net by net.
+
+Checks on the trial layout
+--------------------------
+
+The timing round found every setup path through the patch 20 ps or more from failing at SS. The worst hold through it was the scan step into the first counter, +4.2 ps at FF, from ``u_regs.access_read_data[7]``, whose leaf is 26 ps earlier than the counters' at FF. No patch gate sits on that path, so the round swapped nothing. The chain step for the counters is now chosen from a flop clocked no earlier than any counter to one clocked no later, at SS and at FF.
+
+On the extracted layouts, the largest move of a release 1.1 clock pin was +3.69 ps at SS and +2.18 ps at FF (``u_migrate_out.credits[14]``), against 0.91 ps estimated before routing, since the router also rerouted the upper net and clock trunks.
+
+The netlist had a net and a cell both named ``counts_act_nand``. Icarus rejected it, so the scan shift and four-state reset checks could not compile, and the views check found no parasitics for that net in the SPEF. With the net renamed in a copy of the netlist, ``scripts/scan_shift_check`` passed (9 chains, 7,544 flops, longest 962) and ``scripts/reset_x_check netlist`` passed. The patch now names that net ``counts_act_n``. ``scripts/physical_targets`` passed on the trial layout (utilisation 56.06%, SLVT 5.57%, 15 targets met).

@@ -5,7 +5,9 @@ Macros are drawn dark, flip-flops in the colour of their unit (taken from the
 instance name), other standard cells grey, and pins red.
 
 Usage: layout_picture.py DESIGN.def OUTPUT.png [WIDTH_PIXELS]
-Run with the Python that has the klayout module ($PYTHON_EXE).
+Run with the Python that has the klayout module ($PYTHON_EXE). HIGHLIGHT, a
+regular expression, draws the instances that it matches in black on top, and
+ZOOM="x0 y0 x1 y1" (um) shows only that window.
 """
 
 import glob
@@ -51,6 +53,8 @@ layout.dbu = 0.001
 top = layout.create_cell("pamplonita")
 layers = {name: layout.layer(index + 10, 0) for index, (name, _) in enumerate(units)}
 other_layer = layout.layer(1, 0)
+highlight_layer = layout.layer(5, 0)
+highlight = re.compile(os.environ["HIGHLIGHT"]) if os.environ.get("HIGHLIGHT") else None
 macro_layer = layout.layer(2, 0)
 pin_layer = layout.layer(3, 0)
 die_layer = layout.layer(4, 0)
@@ -73,7 +77,9 @@ for name, master, x, y, orient in component.findall(text):
         cell_width, cell_height = cell_height, cell_width
     left, bottom = float(x) / scale, float(y) / scale
     box = db.DBox(left, bottom, left + cell_width, bottom + cell_height)
-    if master.startswith("fake"):
+    if highlight and highlight.match(name.replace("\\", "")):
+        layer = highlight_layer
+    elif master.startswith("fake"):
         layer = macro_layer
     elif re.match(r"(S?DF|DHL|DLL)", master):
         layer = next((layers[unit] for unit, _ in units if name.startswith(unit)), other_layer)
@@ -116,7 +122,9 @@ for unit, colour in units:
     show(layers[unit], colour)
 show(macro_layer, 0x404040)
 show(pin_layer, 0xff0000)
-view.zoom_box(db.DBox(*die).enlarged(1.0, 1.0))
-height = max(1, int(width * (die[3] - die[1]) / (die[2] - die[0])))
+show(highlight_layer, 0x000000)
+window = [float(value) for value in os.environ["ZOOM"].split()] if os.environ.get("ZOOM") else die
+view.zoom_box(db.DBox(*window).enlarged(1.0, 1.0))
+height = max(1, int(width * (window[3] - window[1]) / (window[2] - window[0])))
 view.save_image(picture, width, height)
 print(f"wrote {picture} ({width} x {height}, {placed} components)")

@@ -4,11 +4,27 @@ Pamplonita-INT is the RESPA integrator and atom-migration block of a molecular d
 
 ![Routed pamplonita, the layout of run 20: SRAMs dark, flip-flops coloured by unit, other cells grey](runs/20_routed.png)
 
-This is release 1.1, which recovers hold-buffer area and clock power at the same clock and outline and meets port-register skew from the clock tree alone. Its layout is run 20's, one `make signoff` at `NUM_CORES=8` from a clean checkout of commit da1dee9, whose build inputs are those of 3f2a914 (runs/, run 20). That run ended in **SIGNOFF PASS** (29 passed, `rebuilt` included) with the project's own scripts passing, and the release sign-off (`--release`) of its layout passed as well (runs/, release 1.1). Release 1.0 (run 11, commit ab721a4) stays signed off.
+This is release 1.2. It adds two read-only migration counters to the register map, ``LEAVE_COUNT`` (0x0E) and ``ARRIVE_COUNT`` (0x0F), as a functional ECO on release 1.1's signed-off layout, so the placement, clock tree and port pins of release 1.1 are kept. Release 1.1's RTL, testbench and flow scripts are unchanged. The RTL, testbench and model changes are patches in `eco/`, applied to a copy under `build/eco/src`, and the ECO is a script on release 1.1's final database (specification, Release 1.2).
 
-## Targets and results
+{{RUN_SENTENCE}}
 
-Every figure is from run 20's final layout (the routed block after the scripted timing ECO inside `make signoff`), unless the source says otherwise. Where release 1.0 (run 11) differs, its figure is given in brackets.
+## Release 1.2
+
+The host could only read ``ATOM_COUNT``. It can now read how many atom flits the block has sent on `mig_out_*` and how many arrivals have taken a slot, both 16 bits, wrapping, cleared by `rst_n` or any write while idle, and kept through `ring_rst_n` (interface document, Migration counts). After every complete activity, counted from a clear, ``ATOM_COUNT`` after - before = ``ARRIVE_COUNT`` - ``LEAVE_COUNT`` modulo 2^16.
+
+The ECO adds 227 cells to release 1.1's layout: 32 scan flops, 194 gates and one clock buffer. The counters tap registers that already exist (the two `mig_out` port registers for a flit, `migrate_in`'s two state write enables for an arrival, the ring access handshake, address and direction, and the sequencer's state for the write lock), and each bit of the read data register ORs in the selected count, since release 1.1's read multiplexer gives zero at 0x0E and 0x0F. The counters hang on a leaf of their own, a `BUFx5` in SLVT tapped from the ungated upper net `clknet_4_13__leaf_clk`, and join scan chain 4, which grows from 930 to 962 flops. Global routing starts incrementally from the routed block, and detailed routing, fill and GDS follow, then a timing round on the patch's own cells.
+
+Release 1.2's targets against {{RUN_NAME}}, with release 1.1's figure (run 20) where it changed:
+
+| Figure | Release 1.1 (run 20) | Release 1.2 target | {{RUN_COL}} | |
+| --- | --- | --- | --- | --- |
+{{TARGET_ROWS}}
+
+{{RELEASE12_NOTES}}
+
+## Release 1.1: targets and results
+
+Every figure in this section is release 1.1's, from run 20's final layout (the routed block after the scripted timing ECO inside `make signoff`), unless the source says otherwise. Where release 1.0 (run 11) differs, its figure is given in brackets.
 
 | Target (specification) | Result | Source |
 | --- | --- | --- |
@@ -77,9 +93,9 @@ Known weaknesses:
 - The IR drop is 2.79% of VDD against 3%, at the clock buffer of an SRAM on the south edge, under the assumed bump map.
 - Sign-off counts each SRAM at its Liberty power plus the specified figure (88.8 mW for the ten macros), not at the specified figure alone (36 mW), so the IR result is on the safe side. The locked `cells` limit of 100,000 is twice the specification's 50,000.
 - The SDC views resolve each port's maximum delay at SS and its minimum at FF, so each figure is exact at its own corner only, and the Liberty views carry no OCV derates.
-- Mutant 97 (`migrate_in.sv`) is equivalent at the ports, shown by reasoning and by a miter proof of `migrate_in` with `slot_map` that is not part of the repository (runs/, mutant 97). Sign-off sets it aside when its first proof query answers within its processor-time limit, as in runs 11, 15 and 20, and counted it as a survivor in one sign-off of run 10, when the query ran out of time on a loaded machine. The control figure can therefore read 95% (19 of 20) instead of 100%.
+- Mutant 97 (`migrate_in.sv`) is equivalent at the ports, shown by reasoning and by a miter proof of `migrate_in` with `slot_map`, which `make mutant97` runs outside CI (79 s, runs/, mutant 97, with what it assumes). Sign-off sets it aside when its first proof query answers within its processor-time limit, as in runs 11, 15 and 20, and counted it as a survivor in one sign-off of run 10, when the query ran out of time on a loaded machine. The control figure can therefore read 95% (19 of 20) instead of 100%.
 
-Release 1.0 can still be rebuilt: check out commit ab721a4 and run `make signoff NUM_CORES=8` with `build/` empty. Its record is in runs/, release 1.0, and its views are in `views/` at that commit.
+Release 1.1 is rebuilt by `make signoff` on this checkout, whose flow variants `base` and `eco` are release 1.1's layout, and signed off by `signoff/pamplonita.toml` with the views in `views/`. Release 1.0 can still be rebuilt: check out commit ab721a4 and run `make signoff NUM_CORES=8` with `build/` empty. Its record is in runs/, release 1.0, and its views are in `views/` at that commit.
 
 RTL freeze: the RTL is frozen as it stood for run 05. Any later RTL change needs a reason from a report, a review or a failing test, recorded in runs/ (see the specification, RTL freeze). No RTL change has been made since; the accumulate loop had +130.7 ps at SS on release 1.0's layout (runs/, run 10), so its adder stays.
 
@@ -89,11 +105,14 @@ The test command that CI runs is
 
     bash .ci/run
 
-It runs the reference model tests, the Murphi models (installing Debian's `rumur` if it is missing), the four-state reset simulation, `signoff run signoff/pamplonita.toml --only lock,design,bench,mutants,coverage`, the flow through placement (`make ci-place`), the early sign-off run on the placed database (`make early`) and the floorplan and scan check (`make floorplan-check`), and ends with a line `N passed, N failed`.
+It runs the reference model tests, the Murphi models (installing Debian's `rumur` if it is missing), the four-state reset simulation, `signoff run signoff/pamplonita.toml --only lock,design,bench,mutants,coverage`, the release 1.2 patches (`make eco-sources`) and the ECO configuration's `signoff run signoff/pamplonita_counters.toml --only lock,design,bench`, the flow through placement (`make ci-place`), the early sign-off run on the placed database (`make early`) and the floorplan and scan check (`make floorplan-check`), and ends with a line `N passed, N failed`.
 
 | Command | What it does |
 | --- | --- |
-| `make signoff` | clean rebuild: flow to GDS (variant `base`), sign-off's timing group on the routed block (`make routed-timing`), the timing ECO (`make eco`, variant `eco`), the views, the project's own scripts, and `signoff run signoff/pamplonita.toml` on the final layout, recording its figures in runs/signoff.csv; about 95 minutes at `NUM_CORES=8` |
+| `make signoff` | clean rebuild of both releases: release 1.1's flow to GDS (variant `base`), sign-off's timing group on the routed block (`make routed-timing`), the timing ECO (`make eco`, variant `eco`), then release 1.1's views, scripts and `signoff run signoff/pamplonita.toml` beside the functional ECO (`make counters-layout`, variant `counters`), and last the ECO's scripts and `signoff run signoff/pamplonita_counters.toml`, each recording its figures in runs/signoff.csv |
+| `make eco-sources`, `make eco-synth` | the patched RTL, bench and model under `build/eco/src`, and the patched RTL synthesised (variant `counters`) |
+| `make counters`, `make counters-final`, `make counters-report` | the functional ECO on release 1.1's final layout (patch, placement, clock tap, scan stitch, routing), its timing round, final report and GDS, and the before-and-after report of clock arrivals and tapped-register paths |
+| `make mutant97` | the miter proof that mutant 97 is equivalent at the ports (`make mutant97-selftest` shows it failing on a changed design) |
 | `make place`, `make cts`, `make route`, `make final` | flow stages, each keeping its database under `build/flow` |
 | `make views` | GDS, LEF, Liberty (SS and FF), netlist, SPEF and the SDC of each mode in `build/views`, from the final layout |
 | `make check-views` | reads every view back in OpenROAD and OpenSTA and checks it against the outline, the pin edges, the arcs and limits |
@@ -107,7 +126,7 @@ It runs the reference model tests, the Murphi models (installing Debian's `rumur
 | `scripts/hold_buffers.tcl` | a database's hold buffers counted by what they protect |
 | `runs/correlation/correlation.sh` | the timing correlation of the flow's views with sign-off's, on a build folder (runs/, timing correlation) |
 
-The text views of the release (LEF, both Liberty files, both SDC files) are committed in `views/`, written by `make views`, and sign-off's `rebuilt` check compares them with a fresh build. The GDS, netlist and SPEF are built, and their checksums are in the release record (runs/, release 1.1).
+The text views (LEF, both Liberty files, both SDC files) are committed, release 1.2's in `views/release_1.2/` and release 1.1's in `views/`, written by `make views` (`RESULTS_VARIANT=counters VIEWS=build/views_counters` for release 1.2), and each configuration's `rebuilt` check compares them with a fresh build. The GDS, netlist and SPEF are built, and their checksums are in the release records (runs/, release 1.1 and release 1.2).
 
 `build/` should be a link to a cache folder, so that a checkout starts empty.
 
@@ -120,5 +139,5 @@ The project needs the installed `signoff` command (version 1.6d), which is its s
 - doc/specification.rst: the design, its pipelines, memories, clocks, floorplan and sizes
 - doc/interface.rst: ports, formats, passes, migration, registers, resets and where requests meet
 - doc/integration.rst: what the chip and the neighbours must provide, and how the views were made
-- doc/design_review.rst: faults found in the plan and the tests that cover them
+- doc/design_review.rst: faults found in the plan and in the release 1.2 plan, and the tests that cover them
 - runs/: the run table, the records of the runs that decided something, and the release record
