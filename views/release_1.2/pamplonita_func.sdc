@@ -1,0 +1,94 @@
+# pamplonita functional mode (ps, fF)
+# Written by flow/views_sdc_write.tcl from pamplonita_func.sdc, for the layout of flow variant counters
+# whose netlist pamplonita.v has sha256 210efa1a146dfca23c8f9a18f760fab2a1f777e3f0843a0d67980375156cfe77.
+# Port delays count from the clock edge at the clock port, as resolved on that layout's tree: -max at SS
+# and -min at FF, rounded outwards to 0.1 ps. Each figure is exact at its own corner only, because the tree's
+# arrival differs between SS and FF. The budgets count from a register near the mean clock arrival:
+#   clk: mean arrival 243.2 ps at SS and 139.8 ps at FF, register u_egress.g_entry[4].data[93]$_DFF_P_/CLK at SS and u_migrate_in.group_word[8]$_DFFE_PP_/CLK at FF
+#   ring_clk: mean arrival 62.2 ps at SS and 36.7 ps at FF, register u_ring_node.held_data[11]$_DFFE_PP_/CLK at SS and u_ring_node.ring_out_data[10]$_DFF_P_/CLK at FF
+
+# Core clock
+create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Ring clock
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Clock transition
+# Every pin of both trees, buffers and gates included, at twice sign-off's 60 ps at register clock pins.
+# Slower edges came from long wires into leaf buffers, whose delay does not scale with the cells between corners.
+set_max_transition -clock_path 120 [all_clocks]
+
+set_propagated_clock [all_clocks]
+
+# Scan off
+# Scan shift is timed in its own mode. Holding scan_en low here leaves the scan flops and clock gates in their functional state.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# OCV
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so they get twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Force and position streams
+set stream_inputs [get_ports {fast_tvalid fast_tlast fast_tdata[*] slow_tvalid slow_tlast slow_tdata[*] pos_tready}]
+set stream_outputs [get_ports {fast_tready slow_tready pos_tvalid pos_tlast pos_tdata[*]}]
+set_input_delay -clock clk -max 639.8 $stream_inputs
+set_input_delay -clock clk -min 129.3 $stream_inputs
+set_output_delay -clock clk -max 112.3 $stream_outputs
+set_output_delay -clock clk -min -129.4 $stream_outputs
+
+# Migration links
+set link_inputs [get_ports {mig_out_credit mig_in_valid mig_in_data[*]}]
+set link_outputs [get_ports {mig_out_valid mig_out_data[*] mig_in_credit}]
+set_input_delay -clock clk -max 781.8 $link_inputs
+set_input_delay -clock clk -min 129.3 $link_inputs
+set_output_delay -clock clk -max 254.3 $link_outputs
+set_output_delay -clock clk -min -129.4 $link_outputs
+
+# Register ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -max 2068.4 $ring_inputs
+set_input_delay -clock ring_clk -min 33.5 $ring_inputs
+set_output_delay -clock ring_clk -max 1931.7 $ring_outputs
+set_output_delay -clock ring_clk -min -33.6 $ring_outputs
+
+# Scan ports
+# They carry only shift data, which shift mode times. Here a small outside delay keeps the chain ends checked against their clock.
+set_input_delay -clock clk -max 363.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -min 129.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk -max -163.7 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -min -129.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock ring_clk -max 168.4 [get_ports {scan_in[8]}]
+set_input_delay -clock ring_clk -min 33.5 [get_ports {scan_in[8]}]
+set_output_delay -clock ring_clk -max 31.7 [get_ports {scan_out[8]}]
+set_output_delay -clock ring_clk -min -33.6 [get_ports {scan_out[8]}]
+
+# Resets
+# rst_n and ring_rst_n enter two-flop synchronisers in their own domains, so they have no clock outside.
+# Their delay to the first stage is bounded to one period of that domain, and hold has no meaning for them.
+set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 4000 -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Clock domain crossings
+# Every path between clk and ring_clk ends in a two-flop synchroniser or on data held stable by the request and acknowledge handshake.
+# The bound of one core period keeps the held data ahead of the synchronised request. Hold between unrelated clocks has no meaning.
+set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 941 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
