@@ -161,12 +161,14 @@ counters:
 COUNTERS_TIMING = $(COUNTERS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_counters_timing.tcl
 .PHONY: counters-final
 counters-final:
+	$(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_2_extract CORNERS=slow ECO_STEP=extract ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+	  ECO_IN=$(COUNTERS_RESULTS)/counters_2_routed.odb ECO_SPEF_OUT=$(COUNTERS_RESULTS)/counters_2_routed.spef
 	$(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_3_setup CORNERS=slow ECO_STEP=setup ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  ECO_IN=$(COUNTERS_RESULTS)/counters_2_routed.odb ECO_OUT=$(COUNTERS_RESULTS)/counters_3_setup.odb
+	  ECO_SPEF=$(COUNTERS_RESULTS)/counters_2_routed.spef ECO_IN=$(COUNTERS_RESULTS)/counters_2_routed.odb ECO_OUT=$(COUNTERS_RESULTS)/counters_3_setup.odb
 	$(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_4_hold CORNERS=fast ECO_STEP=hold ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  ECO_IN=$(COUNTERS_RESULTS)/counters_3_setup.odb ECO_OUT=$(COUNTERS_RESULTS)/counters_4_hold.odb
+	  ECO_SPEF=$(COUNTERS_RESULTS)/counters_2_routed.spef ECO_IN=$(COUNTERS_RESULTS)/counters_3_setup.odb ECO_OUT=$(COUNTERS_RESULTS)/counters_4_hold.odb
 	$(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_5_hold_shift CORNERS=fast ECO_STEP=hold \
-	  ECO_SDC=$(CURDIR)/flow/constraints/pamplonita_shift.sdc \
+	  ECO_SDC=$(CURDIR)/flow/constraints/pamplonita_shift.sdc ECO_SPEF=$(COUNTERS_RESULTS)/counters_2_routed.spef \
 	  ECO_IN=$(COUNTERS_RESULTS)/counters_4_hold.odb ECO_OUT=$(COUNTERS_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(COUNTERS_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

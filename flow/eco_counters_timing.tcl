@@ -13,11 +13,23 @@ set_propagated_clock [all_clocks]
 set_cmd_units -time ns -capacitance fF -resistance kohm
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PAMPLONITA_FLOW_DIR)/layer_rc.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/$::env(RUN_LOG_NAME_STEM).spef
-write_spef $spef
-read_spef $spef
+# Extraction drops the router's patches from the wires, so a session that extracts never writes the
+# database. Run 22's first timing round did, and sign-off found 14,443 M2 minimum-area faults.
+if {[info exists ::env(ECO_SPEF)]} {
+  read_spef $::env(ECO_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [expr {$::env(ECO_STEP) eq "extract" ? $::env(ECO_SPEF_OUT) : "$::env(OBJECTS_DIR)/$::env(RUN_LOG_NAME_STEM).spef"}]
+  write_spef $spef
+  if {$::env(ECO_STEP) eq "extract"} {
+    exit
+  }
+  read_spef $spef
+  if {$::env(ECO_STEP) ne "report"} {
+    utl::error FLW 930 "ECO timing: a session that writes the database must read ECO_SPEF"
+  }
+}
 
 # Clock arrivals and tapped-register paths, before and after
 # On the start database (ECO_STEP report, ECO_BEFORE unset) this writes every clock pin's arrival and the
