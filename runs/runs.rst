@@ -213,3 +213,21 @@ Each run that decided something, with its record in this folder. Slack is at the
      - 0
      - 6,755
      - 47,203
+   * - 21, ECO trials on run 20's layout (flow's own timing of the patch)
+     - ECO routed, timing round, views and own scripts on the last trial
+     - +20 or more through the patch
+     - 0
+     - +4.2 through the patch (scan step into the counters)
+     - 0
+     - 0 (router)
+     - 6,787
+     - 47,430
+   * - 22, release 1.1 rebuilt by a clean make signoff, then the ECO from later commits (sign-off figures of the ECO's layout)
+     - release 1.1 sign-off (PASS), ECO to GDS, the ECO's sign-off ({{VERDICT_SHORT}})
+     - {{SETUP}}
+     - 0
+     - {{HOLD}}
+     - 0
+     - {{DRC}}
+     - {{AREA}}
+     - {{CELLS}}
