@@ -17,3 +17,21 @@ pamplonita,setup_slack_ns,0.01436
 pamplonita,synth_cells,45178
 pamplonita,timed_endpoints,33488
 pamplonita,wire_length_um,388319
+pamplonita-counters,bench_boundary_step_cycles_k1,1588
+pamplonita-counters,bench_boundary_step_cycles_k8,1163
+pamplonita-counters,bench_cycles,92266
+pamplonita-counters,bench_force_stall_cycles,0
+pamplonita-counters,bench_inner_step_cycles_k8,1045
+pamplonita-counters,cell_area_um2,6787.02
+pamplonita-counters,core_area_um2,25323.4
+pamplonita-counters,die_area_um2,26021.6
+pamplonita-counters,excepted_endpoints,1848
+pamplonita-counters,exceptions,18
+pamplonita-counters,hold_slack_ns,0.006626
+pamplonita-counters,max_delays_ns,9.941
+pamplonita-counters,period_ns,0.941
+pamplonita-counters,power_mw,102.139
+pamplonita-counters,setup_slack_ns,0.01408
+pamplonita-counters,synth_cells,45173
+pamplonita-counters,timed_endpoints,33616
+pamplonita-counters,wire_length_um,390903

@@ -45,12 +45,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The bound is the trial ECO's 31,453 rerouted nets (runs, run 21) with 5% to spare. The router gave
-# new wires to most nets of the block there, not only to the patch's, so this bounds the router's
-# collateral and does not explain it net by net.
+# Run 22's route rerouted 381 nets: the patch's 227, the 40 that it taps or restitches, and about 110
+# that the router moved beside them, 23 of them clock nets (the trunks, the gates' roots and the four
+# upper nets that the clock tap's search connected for a moment). The bound keeps 5% to spare. The
+# trials' 31,453 came from a database written after extraction, which had lost the router's patches.
 [[goal]]
 figure = "nets_rerouted"
-max = 33000
+max = 400
 
 # Views of release 1.2, written by make views from the ECO's layout and committed in views/release_1.2/
 [[rebuilt]]
