@@ -13,15 +13,15 @@ Release 1.2 is release 1.1's layout with the migration counts added by a functio
    * - commands
      - ``make signoff NUM_CORES=8`` (release 1.1 part), then from a second checkout on the same build ``make counters-layout``, ``make counters-final counters-report``, ``make views RESULTS_VARIANT=counters VIEWS=build/views_counters``, the four scripts with ``RESULTS_VARIANT=counters VIEWS=build/views_counters`` and ``signoff run signoff/pamplonita_counters.toml -j 8 --record``
    * - run time
-     - 90 minutes for release 1.1's part, 40 for the ECO from the patch to the views, 12 for the timing round, report and views again, {{SIGNOFF_MIN}} for the ECO's sign-off
+     - 90 minutes for release 1.1's part, 40 for the ECO from the patch to the views, 12 for the timing round, report and views again, about 17 minutes for the ECO's sign-off
    * - release 1.1's configuration
      - ``SIGNOFF PASS pamplonita: 29 passed; not applicable: frozen, antenna, levels, faults, record``, scripts passing (``check-views`` from 8450bf2, 51 checks)
    * - the ECO's configuration
-     - {{VERDICT}}
+     - ``SIGNOFF FAIL pamplonita-counters (not signed off): 29 passed; failed: clocks; not applicable: antenna, levels, faults, record``. ``clocks`` failed on the counters' leaf, 61.925 ps at TT at ``u_regs.leave_count[11]`` against 60 ps, 10 of 7,544 pins, listed in signoff/pending. ``record`` wrote 18 figures for ``pamplonita-counters`` to runs/signoff.csv.
    * - release sign-off (``--release``)
      - not run
    * - the ECO's scripts
-     - {{SCRIPTS}}
+     - all four pass: reset-X on the netlist, scan shift (9 chains, 7,544 flops, longest 962), physical targets (utilisation 56.06%, SLVT 5.57%, 15 targets met), views (51 checks)
 
 Views
 -----
@@ -53,4 +53,4 @@ The text views are committed in ``views/release_1.2/``. The LEF differs from rel
 Known weaknesses
 ----------------
 
-The README's list for release 1.2 holds them: the release is not the product of one clean ``make signoff``, {{WEAK_SHORT}}
+The README's list for release 1.2 holds them: the release is not the product of one clean ``make signoff``, the counters' clock slew fails sign-off, the two ``mig_out`` port registers carry long tap branches, and the clock tap's 1 ps rule rests on placement estimates.

@@ -223,11 +223,11 @@ Each run that decided something, with its record in this folder. Slack is at the
      - 6,787
      - 47,430
    * - 22, release 1.1 rebuilt by a clean make signoff, then the ECO from later commits (sign-off figures of the ECO's layout)
-     - release 1.1 sign-off (PASS), ECO to GDS, the ECO's sign-off ({{VERDICT_SHORT}})
-     - {{SETUP}}
+     - release 1.1 sign-off (PASS), ECO to GDS, the ECO's sign-off (FAIL on clocks only)
+     - +14.1
      - 0
-     - {{HOLD}}
+     - +6.6
      - 0
-     - {{DRC}}
-     - {{AREA}}
-     - {{CELLS}}
+     - 0
+     - 6,787
+     - 47,430
