@@ -349,6 +349,6 @@ The flops join the ``clk`` scan chain step nearest to them between two flops of 
 Routing and timing
 ~~~~~~~~~~~~~~~~~~
 
-The fill is removed, global routing starts incrementally from the routed block, and the nets that the patch made or whose pins it changed lose their wires. Detailed routing then routes them, fill is placed again and the supplies are connected. Detailed routing was meant to keep every other wire, but in the trials it gave new wires to about 31,000 of the block's 48,505 nets, the clock trunks among them (runs, run 21). ``make counters-report`` therefore compares every clock pin of release 1.1 and the paths from the tapped registers on the extracted layouts before and after. A timing round follows in three sessions, setup at SS and hold at FF in both modes, on a SPEF that a session of its own extracts with the flow's rules, since extraction drops the router's patches from the wires it reads and a session that extracts must not write the database (runs, run 22). It looks at every path through a patch cell's input and swaps the patch's own gates on a path a threshold voltage faster or slower where the path is within 20 ps (setup: release 1.2's 10 ps and the routed block's 10 ps repair margin) or 15 ps (hold: the correlation's register-path margin, which holds the 6 ps target) of failing. The round runs on any path inside that band, not only on a violation. A swap keeps the footprint, so no wire moves.
+The fill is removed, global routing starts incrementally from the routed block, and the nets that the patch made or whose pins it changed lose their wires. Detailed routing then routes them, fill is placed again and the supplies are connected. Detailed routing keeps most other wires: in run 22 sign-off counted 381 rerouted nets, the patch's 227, about 40 that it taps or restitches and about 110 beside them, 23 of them clock nets and the clock trunks among them. ``make counters-report`` therefore compares every clock pin of release 1.1 and the paths from the tapped registers on the extracted layouts before and after. A timing round follows in three sessions, setup at SS and hold at FF in both modes, on a SPEF that a session of its own extracts with the flow's rules, since extraction drops the router's patches from the wires it reads and a session that extracts must not write the database (runs, run 22). It looks at every path through a patch cell's input and swaps the patch's own gates on a path a threshold voltage faster or slower where the path is within 20 ps (setup: release 1.2's 10 ps and the routed block's 10 ps repair margin) or 15 ps (hold: the correlation's register-path margin, which holds the 6 ps target) of failing. The round runs on any path inside that band, not only on a violation. A swap keeps the footprint, so no wire moves.
 
 The sign-off configuration ``signoff/pamplonita_counters.toml`` judges the result against the patched RTL, with ``[frozen]`` holding ports, pins, pin order, outline, placement and the clock tree of release 1.1's final database, and only the patch's own cells excepted.

@@ -54,7 +54,7 @@ Routing
 
 The first route split the patch and the routing into two sessions. Global routing was started incrementally in the second one, and the patch's pins were connected again to mark their nets, but the router left all 227 new nets without wires (``FLW-0926``), while the 38 tapped nets whose wires had been removed were routed. In that route detailed routing kept the wires of all but 134 of the 48,505 nets of the start layout (by each net's wire length and shape count), among them the clock trunks ``clknet_0_clk``, ``clknet_1_0_0_clk`` and ``clknet_1_1_0_clk``.
 
-Global routing now starts before the first edit, in the session that makes the patch, as the documented order has it, and every net is routed (626 violations after the first pass of detailed routing, none after the fifth, 25 minutes). That route, however, gave new wires to almost every net of the block: sign-off's ``frozen`` check on the last trial's layout counted 31,453 rerouted nets, with 227 cells added and none removed, resized or moved, and ports, pins, pin order, outline, placement and clock tree unchanged but for the counters' leaf. Why the incremental global route hands the whole block to the detailed router in one session and not in the other was not traced. The ``nets_rerouted`` goal is set from this trial with 5% to spare, so it bounds the router's collateral without explaining it net by net.
+Global routing now starts before the first edit, in the session that makes the patch, as the documented order has it, and every net is routed (626 violations after the first pass of detailed routing, none after the fifth, 25 minutes). That route, however, gave new wires to almost every net of the block: sign-off's ``frozen`` check on the last trial's layout counted 31,453 rerouted nets, with 227 cells added and none removed, resized or moved, and ports, pins, pin order, outline, placement and clock tree unchanged but for the counters' leaf. That count was spoiled by the timing round, which wrote the database after extraction had dropped the router's patches (runs, run 22). On run 22's layout, written correctly, sign-off counts 381 rerouted nets.
 
 Checks on the trial layout
 --------------------------

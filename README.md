@@ -40,7 +40,7 @@ Known weaknesses of release 1.2:
 - Detailed routing rerouted 381 nets: the patch's 227, the 40 that it taps or restitches, and about 110 beside them, 23 of them clock nets (the trunks, the clock gates' roots, and four upper nets that the clock tap's search connected for a moment). The `nets_rerouted` bound of 400 comes from this route itself, since the trials' counts were spoiled by a database written after extraction (runs/, run 22). On the extracted layouts a release 1.1 clock pin moved by up to 3.8 ps at SS and 2.4 ps at FF, against 0.91 ps estimated before routing, and hold at FF fell from +7.0 to +6.6 ps.
 - The `LEAVE_COUNT` taps hang a long branch on the output nets of the `mig_out_valid` and `mig_out_data[200]` port registers, since no cell may stand in the migration band beside them. In the flow's timing their output paths lost 80 and 120 ps of setup at SS (+130 and +70 ps left against the 518 ps budget).
 - The clock tap's 1 ps rule rests on placement estimates and passed by 0.09 ps. The legaliser's choice of site for the new buffer moved the estimate by up to 0.7 ps (runs/, run 21).
-- A metal-only version of this change would have needed spare cells that release 1.1 does not have: 32 scan flops, 32 two-input XOR or XNOR gates, about 110 two- and three-input NOR, OR, AND and NAND gates, 16 three-input ORs, 3 inverters and one `BUFx5`-sized clock buffer, 227 cells in all, placed near `regs`.
+- A metal-only version of this change would have needed spare cells that release 1.1 does not have. The patch uses 32 `SDFHx1`, 98 `NOR2x1`, 31 `OR2x2`, 16 `OR3x1`, 30 `XOR2x1`, 2 `XNOR2x1`, 4 `AND2x2`, 3 `AND3x1`, 1 `AND4x1`, 4 `NAND2x1`, 1 `NAND3x1`, 1 `NOR3x1`, 3 `INVx1` and one `BUFx5` clock buffer, 227 cells, all within 7 um of `regs` (run 22's netlist). A spare field for the next layout would need at least that many of each kind near `regs`, or fewer if the counters were built from full adders.
 
 
 ## Release 1.1: targets and results
