@@ -155,8 +155,8 @@ The plan for the migration counts (specification, Release 1.2) was reviewed befo
    * - E8
      - 32 clock pins on one leaf, with its buffer beside an upper net's driver, is the long-wire leaf that gave 213 ps edges in run 07
      - medium
-     - the script reports the counters' clock pin slew before routing (57.6 ps at SS in the trial), and sign-off's 60 ps at TT and the constraints' 120 ps judge the routed tree
-     - sign-off ``clocks``; ``make check-physical`` on the ECO's layout
+     - the script reports the counters' clock pin slew before routing (57.6 ps at SS in the trial), and sign-off's 60 ps at TT and the constraints' 120 ps judge the routed tree. Run 22's routed leaf still reached 61.9 ps at TT, since placement parasitics give a leaf almost no wire delay and its buffer stood at the edge of the flops' 10 um square, so the flops are now legalised again around the chosen buffer, and ``make counters-report`` gives the routed slew at SS and FF.
+     - sign-off ``clocks``; ``make check-physical`` on the ECO's layout; ``make counters-report``
    * - E9
      - the counters join a chain between two flops chosen by distance, so the step into the first counter or out of the last can go to a later clock with only a wire between, and fail hold in shift mode at FF. No patch gate sits on those paths for the timing round to swap.
      - medium

@@ -340,7 +340,7 @@ Gate-level patch
 
 ``flow/eco_counters.tcl`` builds the patch cell by cell on release 1.1's final database: 32 scan flops (``SDFHx1``), 194 gates and one clock buffer, 227 cells in all. A carry into bit i of a count is the event NOR a running OR of the complements of the lower bits, since each flop gives only its complement. No start cell is removed, resized or moved. Each cell starts next to the registers that it feeds or taps, the counters next to the read data registers, and the legaliser then moves it to the nearest free sites while every start cell is LOCKED. The script stops if a cell lands east of the west edge of ``u_state_odd``, where the migration buses cross the macro on M6 and run to the east edge.
 
-The counters' 32 flops hang on a leaf of their own. Adding them to an existing leaf would shift its latency and eat the margins of its sinks, and a gated leaf (a ``migrate_in`` entry's, for instance) gets an edge only when its unit is busy, so counts would be lost. The leaf buffer is tapped from an ungated upper ``clk`` net one level above the leaves. The script tries each upper net that feeds a leaf buffer within 40 um of the counters, with the new buffer beside the net's driver or beside one of the three leaf buffers of that net nearest the counters, and with three buffers (``BUFx4f`` and ``BUFx5`` in SLVT, ``BUFx6f`` in LVT), each legalised at its own width. With placement parasitics before and after, it takes the candidate that moves no existing clock sink by more than 1 ps at SS or FF and that lands the counters within the arrivals of their neighbours at both corners (the registers of ungated leaves within 20 um, the read data registers among them), nearest the middle of that range, with at most 60 ps at the counters' clock pins at SS. Without that last rule the second trial took a ``BUFx4f`` beside the driver of ``clknet_4_12__leaf_clk``, 30 um from the counters, and gave them 102.9 ps edges. It stops if no candidate qualifies, or if the chosen one moves a sink by more than 1 ps once placed. It then reports the touched part of the tree, the counters' clock pin slew and the port registers against the mean arrival at SS before routing.
+The counters' 32 flops hang on a leaf of their own. Adding them to an existing leaf would shift its latency and eat the margins of its sinks, and a gated leaf (a ``migrate_in`` entry's, for instance) gets an edge only when its unit is busy, so counts would be lost. The leaf buffer is tapped from an ungated upper ``clk`` net one level above the leaves. The script tries each upper net that feeds a leaf buffer within 40 um of the counters, with the new buffer beside the net's driver or beside one of the three leaf buffers of that net nearest the counters, and with three buffers (``BUFx4f`` and ``BUFx5`` in SLVT, ``BUFx6f`` in LVT), each legalised at its own width. With placement parasitics before and after, it takes the candidate that moves no existing clock sink by more than 1 ps at SS or FF and that lands the counters within the arrivals of their neighbours at both corners (the registers of ungated leaves within 20 um, the read data registers among them), nearest the middle of that range, with at most 60 ps at the counters' clock pins at SS. Without that last rule the second trial took a ``BUFx4f`` beside the driver of ``clknet_4_12__leaf_clk``, 30 um from the counters, and gave them 102.9 ps edges. It stops if no candidate qualifies, or if the chosen one moves a sink by more than 1 ps once placed. The flops are then legalised again around the chosen buffer, every other cell LOCKED, so that the leaf's wires stay short: placement parasitics give a leaf almost no wire delay, and in run 22, where the buffer stood at the west edge of the 10 um square that the flops had taken, the routed leaf reached 73.3 ps at SS and 61.9 ps at TT against 57.7 ps estimated, and failed sign-off's 60 ps. The script stops if the counters then fall outside their neighbours' arrivals at either corner. It reports the touched part of the tree, the counters' clock pin slew and the port registers against the mean arrival at SS before routing, and ``make counters-report`` gives the counters' clock pin slew on the extracted layout at SS and FF.
 
 A new pin on an upper net slows every leaf below it. On release 1.1's layout a ``BUFx6f`` beside the nearest net's driver moved that net's sinks by 1.26 ps at SS, and the smaller buffers moved them by 0.6 to 1.7 ps depending on where the legaliser put them, since the net's estimated tree changes shape with the new pin (runs, ECO trial).
 

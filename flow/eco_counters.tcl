@@ -449,6 +449,47 @@ if {[lrange [$clock_buffer getLocation] 0 1] ne [lrange $place 0 1]} {
 }
 utl::report "ECO: counters' leaf buffer clkbuf_leaf_counts_clk ($master) on [$upper getName]"
 
+# Counters around their buffer
+# Placement estimates give a leaf almost no wire delay, so the slew judged above is the buffer's own. In
+# run 22 the buffer stood at the west edge of the 10 um square that the flops had taken beside the read
+# data registers: 57.7 ps was estimated at SS, and the routed leaf gave 73.3 ps at SS and 61.9 ps at TT,
+# 15 and 21 ps of it between the buffer's output and its farthest flops. Once the buffer stands, the flops
+# are legalised again around it, every other cell LOCKED, so that the leaf's wires stay short.
+proc farthest_flop {} {
+  lassign [centre $::clock_buffer] x y
+  set far 0
+  foreach flop $::flops {
+    lassign [centre $flop] fx fy
+    set far [expr {max($far, abs($fx - $x) + abs($fy - $y))}]
+  }
+  return [expr {$far / 1000.0}]
+}
+set spread_before [farthest_flop]
+lassign [centre $clock_buffer] x y
+foreach flop $flops {
+  $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] [expr {$y - [[$flop getMaster] getHeight] / 2}]
+}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $flops $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend relocked $inst
+  }
+}
+detailed_placement
+foreach inst $relocked {
+  $inst setPlacementStatus PLACED
+}
+set relocked {}
+check_placement
+foreach flop $flops {
+  lassign [centre $flop] fx fy
+  if {$fx >= $channel} {
+    utl::error FLW 923 "ECO: [$flop getName] is placed in the migration channels at ([expr {$fx / 1000.0}], [expr {$fy / 1000.0}])"
+  }
+}
+utl::report [format "ECO: counters legalised around their leaf buffer, farthest %.1f um away along the axes (%.1f um before)" \
+  [farthest_flop] $spread_before]
+
 # Touched part of the tree
 set arrivals_after [clock_arrivals]
 set moved 0.0
@@ -473,6 +514,9 @@ foreach corner {SS FF} index {0 1} {
   utl::report [format "ECO: %s latency of the counters %.1f to %.1f ps, of their neighbours %.1f to %.1f ps" $corner \
     [expr {1000 * [tcl::mathfunc::min {*}$own]}] [expr {1000 * [tcl::mathfunc::max {*}$own]}] \
     [expr {1000 * [tcl::mathfunc::min {*}$range]}] [expr {1000 * [tcl::mathfunc::max {*}$range]}]]
+  if {[tcl::mathfunc::min {*}$own] < [tcl::mathfunc::min {*}$range] || [tcl::mathfunc::max {*}$own] > [tcl::mathfunc::max {*}$range]} {
+    utl::error FLW 933 "ECO: the counters' latency at $corner lies outside their neighbours'"
+  }
 }
 set slew 0.0
 foreach pin $own_pins {

@@ -64,6 +64,18 @@ if {$::env(ECO_STEP) eq "report"} {
     }
     utl::report [format "ECO report: largest move of a release 1.1 clock pin at %s on the extracted layout %+.2f ps (%s)" \
       $::env(CORNERS) [expr {1000 * $moved}] $moved_pin]
+    # Sign-off judges clock slew at TT, which the flow does not load; run 22's routed leaf gave 73.3 ps at SS
+    # for 61.9 ps at TT.
+    set slew 0.0
+    set slew_pin ""
+    foreach pin [get_pins -of_objects [get_nets clknet_leaf_counts_clk] -filter "direction == input"] {
+      if {[get_property $pin slew_max] > $slew} {
+        set slew [get_property $pin slew_max]
+        set slew_pin [get_full_name $pin]
+      }
+    }
+    utl::report [format "ECO report: counters' clock pin slew at %s on the extracted layout at most %.1f ps (%s)" \
+      $::env(CORNERS) [expr {1000 * $slew}] $slew_pin]
   } else {
     set file [open $::env(ECO_ARRIVALS) w]
     puts $file $arrivals

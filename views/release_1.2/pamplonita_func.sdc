@@ -1,11 +1,11 @@
 # pamplonita functional mode (ps, fF)
 # Written by flow/views_sdc_write.tcl from pamplonita_func.sdc, for the layout of flow variant counters
-# whose netlist pamplonita.v has sha256 210efa1a146dfca23c8f9a18f760fab2a1f777e3f0843a0d67980375156cfe77.
+# whose netlist pamplonita.v has sha256 8438436c66d9877372c6d4b9ca41e676db1add2ebcb086c02f16ea26210b67cd.
 # Port delays count from the clock edge at the clock port, as resolved on that layout's tree: -max at SS
 # and -min at FF, rounded outwards to 0.1 ps. Each figure is exact at its own corner only, because the tree's
 # arrival differs between SS and FF. The budgets count from a register near the mean clock arrival:
-#   clk: mean arrival 243.2 ps at SS and 139.8 ps at FF, register u_egress.g_entry[4].data[93]$_DFF_P_/CLK at SS and u_migrate_in.group_word[8]$_DFFE_PP_/CLK at FF
-#   ring_clk: mean arrival 62.2 ps at SS and 36.7 ps at FF, register u_ring_node.held_data[11]$_DFFE_PP_/CLK at SS and u_ring_node.ring_out_data[10]$_DFF_P_/CLK at FF
+#   clk: mean arrival 243.3 ps at SS and 139.8 ps at FF, register u_migrate_in.g_entry[0].word[233]$_DFF_P_/CLK at SS and u_egress.g_entry[2].data[177]$_DFF_P_/CLK at FF
+#   ring_clk: mean arrival 62.5 ps at SS and 36.8 ps at FF, register u_ring_node.ring_out_data[12]$_DFF_P_/CLK at SS and u_ring_node.u_core_level_sync.stage1[0]$_DFF_P_/CLK at FF
 
 # Core clock
 create_clock -name clk -period 941 [get_ports clk]
@@ -45,36 +45,36 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # Force and position streams
 set stream_inputs [get_ports {fast_tvalid fast_tlast fast_tdata[*] slow_tvalid slow_tlast slow_tdata[*] pos_tready}]
 set stream_outputs [get_ports {fast_tready slow_tready pos_tvalid pos_tlast pos_tdata[*]}]
-set_input_delay -clock clk -max 639.8 $stream_inputs
-set_input_delay -clock clk -min 129.3 $stream_inputs
-set_output_delay -clock clk -max 112.3 $stream_outputs
-set_output_delay -clock clk -min -129.4 $stream_outputs
+set_input_delay -clock clk -max 640.0 $stream_inputs
+set_input_delay -clock clk -min 128.8 $stream_inputs
+set_output_delay -clock clk -max 112.1 $stream_outputs
+set_output_delay -clock clk -min -128.9 $stream_outputs
 
 # Migration links
 set link_inputs [get_ports {mig_out_credit mig_in_valid mig_in_data[*]}]
 set link_outputs [get_ports {mig_out_valid mig_out_data[*] mig_in_credit}]
-set_input_delay -clock clk -max 781.8 $link_inputs
-set_input_delay -clock clk -min 129.3 $link_inputs
-set_output_delay -clock clk -max 254.3 $link_outputs
-set_output_delay -clock clk -min -129.4 $link_outputs
+set_input_delay -clock clk -max 782.0 $link_inputs
+set_input_delay -clock clk -min 128.8 $link_inputs
+set_output_delay -clock clk -max 254.1 $link_outputs
+set_output_delay -clock clk -min -128.9 $link_outputs
 
 # Register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set_input_delay -clock ring_clk -max 2068.4 $ring_inputs
+set_input_delay -clock ring_clk -max 2068.6 $ring_inputs
 set_input_delay -clock ring_clk -min 33.5 $ring_inputs
-set_output_delay -clock ring_clk -max 1931.7 $ring_outputs
+set_output_delay -clock ring_clk -max 1931.5 $ring_outputs
 set_output_delay -clock ring_clk -min -33.6 $ring_outputs
 
 # Scan ports
 # They carry only shift data, which shift mode times. Here a small outside delay keeps the chain ends checked against their clock.
-set_input_delay -clock clk -max 363.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -min 129.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -max -163.7 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -min -129.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock ring_clk -max 168.4 [get_ports {scan_in[8]}]
+set_input_delay -clock clk -max 364.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -min 128.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk -max -163.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -min -128.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock ring_clk -max 168.6 [get_ports {scan_in[8]}]
 set_input_delay -clock ring_clk -min 33.5 [get_ports {scan_in[8]}]
-set_output_delay -clock ring_clk -max 31.7 [get_ports {scan_out[8]}]
+set_output_delay -clock ring_clk -max 31.5 [get_ports {scan_out[8]}]
 set_output_delay -clock ring_clk -min -33.6 [get_ports {scan_out[8]}]
 
 # Resets

@@ -1,11 +1,11 @@
 # pamplonita scan shift mode (ps, fF)
 # Written by flow/views_sdc_write.tcl from pamplonita_shift.sdc, for the layout of flow variant counters
-# whose netlist pamplonita.v has sha256 210efa1a146dfca23c8f9a18f760fab2a1f777e3f0843a0d67980375156cfe77.
+# whose netlist pamplonita.v has sha256 8438436c66d9877372c6d4b9ca41e676db1add2ebcb086c02f16ea26210b67cd.
 # Port delays count from the clock edge at the clock port, as resolved on that layout's tree: -max at SS
 # and -min at FF, rounded outwards to 0.1 ps. Each figure is exact at its own corner only, because the tree's
 # arrival differs between SS and FF. The budgets count from a register near the mean clock arrival:
-#   clk: mean arrival 242.1 ps at SS and 140.7 ps at FF, register u_slot_map.leave_slots[78]$_SDFF_PN0_/CLK at SS and u_slot_map.leave_slots[127]$_SDFF_PN0_/CLK at FF
-#   ring_clk: mean arrival 62.2 ps at SS and 36.7 ps at FF, register u_ring_node.held_data[11]$_DFFE_PP_/CLK at SS and u_ring_node.ring_out_data[10]$_DFF_P_/CLK at FF
+#   clk: mean arrival 242.2 ps at SS and 140.7 ps at FF, register u_egress.half[40]$_DFFE_PP_/CLK at SS and u_egress.pos_tdata[130]$_DFFE_PP_/CLK at FF
+#   ring_clk: mean arrival 62.5 ps at SS and 36.8 ps at FF, register u_ring_node.ring_out_data[12]$_DFF_P_/CLK at SS and u_ring_node.u_core_level_sync.stage1[0]$_DFF_P_/CLK at FF
 
 # Clocks
 # The tester shifts both domains at 200 MHz, from separate sources.
@@ -45,13 +45,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # The tester launches scan_in and strobes scan_out within the first 40% of the shift period.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk -max 2261.3 $core_scan_in
+set_input_delay -clock clk -max 2261.8 $core_scan_in
 set_input_delay -clock clk -min 130.2 $core_scan_in
-set_output_delay -clock clk -max 1738.8 $core_scan_out
+set_output_delay -clock clk -max 1738.3 $core_scan_out
 set_output_delay -clock clk -min -130.3 $core_scan_out
-set_input_delay -clock ring_clk -max 2068.4 [get_ports {scan_in[8]}]
+set_input_delay -clock ring_clk -max 2068.6 [get_ports {scan_in[8]}]
 set_input_delay -clock ring_clk -min 33.5 [get_ports {scan_in[8]}]
-set_output_delay -clock ring_clk -max 1931.7 [get_ports {scan_out[8]}]
+set_output_delay -clock ring_clk -max 1931.5 [get_ports {scan_out[8]}]
 set_output_delay -clock ring_clk -min -33.6 [get_ports {scan_out[8]}]
 
 # Functional ports
@@ -59,23 +59,23 @@ set_output_delay -clock ring_clk -min -33.6 [get_ports {scan_out[8]}]
 # also meet while they shift, so that no port is left without a delay.
 set stream_inputs [get_ports {fast_tvalid fast_tlast fast_tdata[*] slow_tvalid slow_tlast slow_tdata[*] pos_tready}]
 set stream_outputs [get_ports {fast_tready slow_tready pos_tvalid pos_tlast pos_tdata[*]}]
-set_input_delay -clock clk -max 637.3 $stream_inputs
+set_input_delay -clock clk -max 637.8 $stream_inputs
 set_input_delay -clock clk -min 130.2 $stream_inputs
-set_output_delay -clock clk -max 114.8 $stream_outputs
+set_output_delay -clock clk -max 114.3 $stream_outputs
 set_output_delay -clock clk -min -130.3 $stream_outputs
 
 set link_inputs [get_ports {mig_out_credit mig_in_valid mig_in_data[*]}]
 set link_outputs [get_ports {mig_out_valid mig_out_data[*] mig_in_credit}]
-set_input_delay -clock clk -max 779.3 $link_inputs
+set_input_delay -clock clk -max 779.8 $link_inputs
 set_input_delay -clock clk -min 130.2 $link_inputs
-set_output_delay -clock clk -max 256.8 $link_outputs
+set_output_delay -clock clk -max 256.3 $link_outputs
 set_output_delay -clock clk -min -130.3 $link_outputs
 
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set_input_delay -clock ring_clk -max 2068.4 $ring_inputs
+set_input_delay -clock ring_clk -max 2068.6 $ring_inputs
 set_input_delay -clock ring_clk -min 33.5 $ring_inputs
-set_output_delay -clock ring_clk -max 1931.7 $ring_outputs
+set_output_delay -clock ring_clk -max 1931.5 $ring_outputs
 set_output_delay -clock ring_clk -min -33.6 $ring_outputs
 
 # Resets
