@@ -157,7 +157,9 @@ counters:
 	  ECO_CHAINS_IN=$(ECO_RESULTS)/scan_chains.txt ECO_CHAINS_OUT=$(COUNTERS_RESULTS)/scan_chains.txt \
 	  ECO_PLACED=$(COUNTERS_RESULTS)/counters_1_placed.odb ECO_OUT=$(COUNTERS_RESULTS)/counters_2_routed.odb
 
-# Timing round on the routed patch, one corner a session, then the final report and GDS
+# Timing round on the routed patch, one corner a session, then the final report and GDS. The report
+# writes the DEF that the GDS merge reads, so the two run one after the other even under make -j
+# (run 23 merged before the DEF existed).
 COUNTERS_TIMING = $(COUNTERS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_counters_timing.tcl
 .PHONY: counters-final
 counters-final:
@@ -171,7 +173,8 @@ counters-final:
 	  ECO_SDC=$(CURDIR)/flow/constraints/pamplonita_shift.sdc ECO_SPEF=$(COUNTERS_RESULTS)/counters_2_routed.spef \
 	  ECO_IN=$(COUNTERS_RESULTS)/counters_4_hold.odb ECO_OUT=$(COUNTERS_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(COUNTERS_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 # Release 1.1's clock arrivals and the paths from the tapped registers, on the start layout and on the
 # ECO's, each extracted by the flow, at SS and FF
