@@ -3,7 +3,7 @@ Pamplonita-INT integration notes
 
 The chip carries 24 copies of ``pamplonita``, one per home cell. Each copy is a flat hard macro of 183.924 x 141.480 um with its own clock trees and power grid. It takes two asynchronous clocks and two resets, faces the force pipelines on the west and the network interface on the east, and is fed from the bumps through its M9 straps. The port and register behaviour is specified in the interface document (Pamplonita-INT interface), and this note covers what the chip level and the neighbouring blocks must provide.
 
-Release 1.2 adds the read-only registers ``LEAVE_COUNT`` (0x0E) and ``ARRIVE_COUNT`` (0x0F), which let the host balance load between home cells and check that atoms are conserved across the node (interface document, Migration counts). They were added as a functional ECO on release 1.1's layout, so the outline, the pins and their order, the placement of every release 1.1 cell and the clock tree are release 1.1's (sign-off's ``frozen`` check of run 22). The views of release 1.2 are in ``views/release_1.2/``. Their LEF equals release 1.1's but for its header line, so a chip floorplan made for release 1.1 takes release 1.2 unchanged. The SDC and Liberty views differ slightly, because the ECO's routing moved clock arrivals by up to 3.8 ps at SS. In run 22 the ECO's layout gave +14.1 ps of setup at SS and +6.6 ps of hold at FF (release 1.1: +14.4 and +7.0), the worst port register 27.8 ps from the mean at SS, 2.79% of IR drop and 102.14 mW at TT. Its one failed sign-off item is the counters' own clock leaf, 61.9 ps at TT against 60 ps, which touches no port. The output paths of ``mig_out_valid`` and ``mig_out_data[200]`` carry the counters' taps and lost 80 and 120 ps of setup margin in the flow's timing at SS, with +130 and +70 ps left, so an integrator should read those two ports first.
+Release 1.2 adds the read-only registers ``LEAVE_COUNT`` (0x0E) and ``ARRIVE_COUNT`` (0x0F), which let the host balance load between home cells and check that atoms are conserved across the node (interface document, Migration counts). They were added as a functional ECO on release 1.1's layout, so the outline, the pins and their order, the placement of every release 1.1 cell and the clock tree are release 1.1's (sign-off's ``frozen`` check of run 24). The views of release 1.2 are in ``views/release_1.2/``. Their LEF equals release 1.1's but for its header line, so a chip floorplan made for release 1.1 takes release 1.2 unchanged. The SDC and Liberty views differ slightly, because the ECO's routing moved clock arrivals by up to 4.4 ps at SS. In run 24 the ECO's layout gave +14.1 ps of setup at SS and +6.7 ps of hold at FF (release 1.1: +14.4 and +7.0 ps), the worst port register 27.8 ps from the mean at SS, 2.79% of IR drop and 102.14 mW at TT, and sign-off passed. The output paths of ``mig_out_valid`` and ``mig_out_data[200]`` carry the counters' taps and lost 80 and 120 ps of setup margin in the flow's timing at SS, with +130 and +70 ps left, so an integrator should read those two ports first.
 
 The figures below come from run 20, a ``make signoff`` from a clean checkout of commit 3f2a914, the last commit that changes a build input, and are measured on its final layout (the ECO's flow variant ``eco``), the layout of release 1.1. The checkout was of da1dee9, which builds the same design. The ECO swaps the threshold voltage of the leaf clock buffer of each port register more than 40 ps off the mean clock arrival, scan chain ends included, and then of that buffer's parent where the first swap is not enough, before it mends setup to +10 ps and hold to +6.5 ps. A hold path with no data cell left to swap gets the leaf clock buffer of its capturing flop in SLVT, which clocks that flop earlier. In run 20 the worst port register was 28.3 ps off the mean before the ECO, and the ECO swapped no clock buffer for skew. It swapped 25 cells to SLVT on the two setup paths into ``u_acc_fast`` that were under +10 ps at SS (-4.2 ps and +4.6 ps), and the input buffer ``scan_in_buffer_3`` from LVT to RVT for hold at FF. That left the path from ``scan_in[3]`` to ``u_regs.stray_q[0]`` at +5.4 ps with no data cell to swap, so the ECO swapped that flop's leaf buffer ``clkbuf_leaf_54_clk`` to SLVT, which brought the path to +8.2 ps. Sign-off ended in SIGNOFF PASS with ``rebuilt`` passing, since the views committed in 3f2a914 equal the ones that run 20 built. The figures of this document are release 1.1's unless a sentence names release 1.2.
 

@@ -1,32 +1,32 @@
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1's layout with the migration counts added by a functional ECO (specification, Release 1.2), built in run 22's build (runs, run 22). Release 1.1's layout there came from a clean ``make signoff NUM_CORES=8`` of 8435785, identical to run 20's. The ECO stages, the ECO's scripts and its sign-off ran on that build from later commits, the last of them b0fe490, because the ECO script of 8435785 stopped. No single clean ``make signoff`` of the final commit has been run.
+Release 1.2 is release 1.1's layout with the migration counts added by a functional ECO (specification, Release 1.2), built and signed off by run 24 (runs, runs 23 and 24).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - commits
-     - release 1.1's layout: 8435785, clean checkout. ECO layout: 9019554 (patch, placement, routing) and b0fe490 (timing round, final report, GDS, views). Views committed in f41b56c, unchanged by b0fe490.
-   * - commands
-     - ``make signoff NUM_CORES=8`` (release 1.1 part), then from a second checkout on the same build ``make counters-layout``, ``make counters-final counters-report``, ``make views RESULTS_VARIANT=counters VIEWS=build/views_counters``, the four scripts with ``RESULTS_VARIANT=counters VIEWS=build/views_counters`` and ``signoff run signoff/pamplonita_counters.toml -j 8 --record``
+   * - commit
+     - 79252f2, clean checkout, ``build/`` empty
+   * - command
+     - ``make signoff NUM_CORES=8``, then ``signoff run signoff/pamplonita_counters.toml --release -j 8 --out build/signoff/release12`` on the same build
    * - run time
-     - 90 minutes for release 1.1's part, 40 for the ECO from the patch to the views, 12 for the timing round, report and views again, about 17 minutes for the ECO's sign-off
+     - 111 minutes for ``make signoff`` (21:56 to 23:47 UTC); 14 minutes for the release sign-off, which ran beside the ECO's own sign-off for its first 10 minutes
    * - release 1.1's configuration
-     - ``SIGNOFF PASS pamplonita: 29 passed; not applicable: frozen, antenna, levels, faults, record``, scripts passing (``check-views`` from 8450bf2, 51 checks)
+     - ``SIGNOFF PASS pamplonita: 29 passed; not applicable: frozen, antenna, levels, faults, record``, with setup +14.36 ps at SS, hold +6.95 ps at FF, port-register skew 28.3 ps, 6,755.4 um2 and 102.16 mW, run 20's figures; the four scripts pass
    * - the ECO's configuration
-     - ``SIGNOFF FAIL pamplonita-counters (not signed off): 29 passed; failed: clocks; not applicable: antenna, levels, faults, record``. ``clocks`` failed on the counters' leaf, 61.925 ps at TT at ``u_regs.leave_count[11]`` against 60 ps, 10 of 7,544 pins, listed in signoff/pending. ``record`` wrote 18 figures for ``pamplonita-counters`` to runs/signoff.csv.
+     - ``SIGNOFF PASS pamplonita-counters: 30 passed; not applicable: antenna, levels, faults, record``; ``record`` wrote its 18 figures to runs/signoff.csv (setup +14.08 ps, hold +6.68 ps, power 102.137 mW, wire 391,278 um)
    * - release sign-off (``--release``)
-     - not run
+     - ``SIGNOFF PASS pamplonita-counters: 31 passed; not applicable: antenna, levels, faults`` (``--release -j 6 --out build/signoff/release12``)
    * - the ECO's scripts
-     - all four pass: reset-X on the netlist, scan shift (9 chains, 7,544 flops, longest 962), physical targets (utilisation 56.06%, SLVT 5.57%, 15 targets met), views (51 checks)
+     - all four pass: reset-X on the netlist, scan shift (9 chains, 7,544 flops, longest 961), physical targets (utilisation 56.06%, SLVT 5.57%, 15 targets met), views (51 checks)
 
 Views
 -----
 
-The text views are committed in ``views/release_1.2/``. The LEF differs from release 1.1's in its header line only.
+The text views are committed in ``views/release_1.2/``, written by ``make views RESULTS_VARIANT=counters VIEWS=build/views_counters`` from the development build's trial of d46af9b, and sign-off's ``rebuilt`` check found them equal to the ones that run 24 built. The LEF differs from release 1.1's in its header line only. Checksums of run 24's files:
 
 .. list-table::
    :header-rows: 1
@@ -34,23 +34,23 @@ The text views are committed in ``views/release_1.2/``. The LEF differs from rel
    * - File
      - SHA-256
    * - ``pamplonita.gds``
-     - ``fed588f1a886c426db922970ff4202e2c9be48ce223bd3235cbbe69e28a14b2b``
+     - ``3862a01b7029139e4635ccd9e6b7a172816c3ac5cc80af9f893a297a7f643bda``
    * - ``pamplonita.spef``
-     - ``5679ca446c7568cf2336ffea49e6c59c2ee16b804d694c4a06e2bc00d128f112``
+     - ``40197ac59606318f5516970a1888522564047653a6c9aaa53ee68fc97a46f449``
    * - ``pamplonita.v``
-     - ``210efa1a146dfca23c8f9a18f760fab2a1f777e3f0843a0d67980375156cfe77``
+     - ``8438436c66d9877372c6d4b9ca41e676db1add2ebcb086c02f16ea26210b67cd``
    * - ``pamplonita.lef``
      - ``8ecbb7adccf6083f61d922efa732e3db75e83cfeaebacfe4e209b48bd8ca8f70``
    * - ``pamplonita_ss.lib``
-     - ``9d8b3bd36ea60b0a0bfacc7f344e76f5e225a4ed49c9ad5c6b3161183766720b``
+     - ``4ad61444d88c9463b8d86c49d35fac8bab90c939999a35b4803ca1c5cb85db7d``
    * - ``pamplonita_ff.lib``
-     - ``555e04812e4502265eda67eebc1cd6b43f3354cf2af265a9a193269464e0be35``
+     - ``53f0ce20b923372eb8a4871e193cf1289831407a1df58bee87e8661746806bc9``
    * - ``pamplonita_func.sdc``
-     - ``3315465cefebe1455187b1559366f86a3f9e060dcc6daa040d0b54359444014e``
+     - ``8a0b3367bdb6dce21b1fcef8717d9cdd5bae30027dae254ba37f202df11d9e54``
    * - ``pamplonita_shift.sdc``
-     - ``5f023fcb0f8ad70813114d1c890455271a875cd9b7ca09192412676545f474d2``
+     - ``fb1ee4beb363ddc8b255587332bde1cce5bb40a940a04658b8c1529d66953671``
 
 Known weaknesses
 ----------------
 
-The README's list for release 1.2 holds them: the release is not the product of one clean ``make signoff``, the counters' clock slew fails sign-off, the two ``mig_out`` port registers carry long tap branches, and the clock tap's 1 ps rule rests on placement estimates.
+The README's list for release 1.2 holds them: the counters' clock slew is judged on placement parasitics before routing and was met at the third attempt, the clock tap's 1 ps rule rests on placement estimates, routing moved release 1.1 clock pins by a few ps, the two ``mig_out`` port registers carry long tap branches, and the new scan steps have no patch gate for the timing round.

@@ -231,3 +231,21 @@ Each run that decided something, with its record in this folder. Slack is at the
      - 0
      - 6,787
      - 47,430
+   * - 23, clean make signoff of d46af9b (counters gathered round their leaf buffer)
+     - release 1.1 sign-off (PASS); the ECO routed, then stopped in its GDS merge; its remaining ECO steps, scripts and sign-off (PASS) then ran from 79252f2
+     - +14.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 6,787
+     - 47,430
+   * - 24, clean make signoff of 79252f2, release 1.2 (sign-off figures of the ECO's layout)
+     - both releases' sign-off (PASS), then the ECO's release sign-off
+     - +14.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 6,787
+     - 47,430

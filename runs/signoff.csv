@@ -27,11 +27,11 @@ pamplonita-counters,core_area_um2,25323.4
 pamplonita-counters,die_area_um2,26021.6
 pamplonita-counters,excepted_endpoints,1848
 pamplonita-counters,exceptions,18
-pamplonita-counters,hold_slack_ns,0.006626
+pamplonita-counters,hold_slack_ns,0.006681
 pamplonita-counters,max_delays_ns,9.941
 pamplonita-counters,period_ns,0.941
-pamplonita-counters,power_mw,102.139
-pamplonita-counters,setup_slack_ns,0.01408
+pamplonita-counters,power_mw,102.137
+pamplonita-counters,setup_slack_ns,0.014081
 pamplonita-counters,synth_cells,45173
 pamplonita-counters,timed_endpoints,33616
-pamplonita-counters,wire_length_um,390903
+pamplonita-counters,wire_length_um,391278

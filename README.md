@@ -2,45 +2,45 @@
 
 Pamplonita-INT is the RESPA integrator and atom-migration block of a molecular dynamics ASIC. One copy holds the atoms of one home cell: it adds up the bonded (fast) and long-range (slow) forces as they stream in, integrates velocities and positions with a multiple-time-step schedule, streams the new positions back to the force pipelines and exchanges atoms that leave or enter the cell with the network. It is one flat ASAP7 macro of 183.924 x 141.480 um with a 941 ps core clock, about 50,000 standard cells and ten SRAM macros, and the chip carries 24 copies.
 
-![Routed pamplonita, release 1.2 (run 22): SRAMs dark, flip-flops coloured by unit, the ECO's 227 cells black near the north edge, other cells grey](runs/22_routed.png)
+![Routed pamplonita, release 1.2 (run 24): SRAMs dark, flip-flops coloured by unit, the ECO's 227 cells black near the north edge, other cells grey](runs/24_routed.png)
 
 This is release 1.2. It adds two read-only migration counters to the register map, ``LEAVE_COUNT`` (0x0E) and ``ARRIVE_COUNT`` (0x0F), as a functional ECO on release 1.1's signed-off layout, so the placement, clock tree and port pins of release 1.1 are kept. Release 1.1's RTL, testbench and flow scripts are unchanged. The RTL, testbench and model changes are patches in `eco/`, applied to a copy under `build/eco/src`, and the ECO is a script on release 1.1's final database (specification, Release 1.2).
 
-Release 1.2 is **not signed off**. Its layout was built in run 22's build: one `make signoff NUM_CORES=8` from a clean checkout of 8435785 rebuilt release 1.1's layout with run 20's checksums and signed it off again (SIGNOFF PASS, 29 passed), and the ECO, its scripts and its sign-off then ran on that build from later commits, the last of them b0fe490, because the ECO script of 8435785 stopped (runs/, run 22, and release 1.2). The ECO's sign-off passed 29 checks, `equiv`, `rtl`, `frozen`, `routing`, `drc` and `lvs` among them, and failed `clocks`: ten of the counters' clock pins reach 61.9 ps at TT against 60 ps. That item is listed in signoff/pending. Release 1.1 (run 20, commit 3f2a914) stays signed off.
+Release 1.2 is signed off. Run 24, one `make signoff NUM_CORES=8` from a clean checkout of 79252f2 with `build/` empty, rebuilt release 1.1's layout with run 20's checksums and signed it off again (SIGNOFF PASS, 29 passed), built the ECO on it and signed that off (SIGNOFF PASS, 30 passed, `frozen`, `equiv`, `rtl`, `clocks`, `drc` and `lvs` among them), with the project's four scripts passing on both layouts, in 111 minutes. `signoff run signoff/pamplonita_counters.toml --release` then passed on that build (31 passed). The records are in runs/ (runs 23 and 24, and release 1.2). Release 1.1 (run 20, commit 3f2a914) stays signed off.
 
 ## Release 1.2
 
 The host could only read ``ATOM_COUNT``. It can now read how many atom flits the block has sent on `mig_out_*` and how many arrivals have taken a slot, both 16 bits, wrapping, cleared by `rst_n` or any write while idle, and kept through `ring_rst_n` (interface document, Migration counts). After every complete activity, counted from a clear, ``ATOM_COUNT`` after - before = ``ARRIVE_COUNT`` - ``LEAVE_COUNT`` modulo 2^16.
 
-The ECO adds 227 cells to release 1.1's layout: 32 scan flops, 194 gates and one clock buffer. The counters tap registers that already exist (the two `mig_out` port registers for a flit, `migrate_in`'s two state write enables for an arrival, the ring access handshake, address and direction, and the sequencer's state for the write lock), and each bit of the read data register ORs in the selected count, since release 1.1's read multiplexer gives zero at 0x0E and 0x0F. The counters hang on a leaf of their own, a `BUFx5` in SLVT tapped from the ungated upper net `clknet_4_13__leaf_clk`, and join scan chain 4, which grows from 930 to 962 flops. Global routing starts incrementally from the routed block, and detailed routing, fill and GDS follow, then a timing round on the patch's own cells.
+The ECO adds 227 cells to release 1.1's layout: 32 scan flops, 194 gates and one clock buffer. The counters tap registers that already exist (the two `mig_out` port registers for a flit, `migrate_in`'s two state write enables for an arrival, the ring access handshake, address and direction, and the sequencer's state for the write lock), and each bit of the read data register ORs in the selected count, since release 1.1's read multiplexer gives zero at 0x0E and 0x0F. The counters hang on a leaf of their own, a `BUFx5` in SLVT beside `clkbuf_leaf_76_clk`, tapped from the ungated upper net `clknet_4_13__leaf_clk`, with the 32 flops legalised around it, and join scan chain 3, which grows from 929 to 961 flops. Global routing starts incrementally from the routed block, and detailed routing, fill and GDS follow, then a timing round on the patch's own cells.
 
-Release 1.2's targets against run 22, the ECO's sign-off from b0fe490 on the layout of 9019554 and b0fe490, with release 1.1's figure (run 20) where it changed:
+Release 1.2's targets against run 24, one `make signoff NUM_CORES=8` from a clean checkout of 79252f2, with release 1.1's figure (run 20) where it changed:
 
-| Figure | Release 1.1 (run 20) | Release 1.2 target | Run 22 | |
+| Figure | Release 1.1 (run 20) | Release 1.2 target | Run 24 | |
 | --- | --- | --- | --- | --- |
-| sign-off of the ECO configuration, `frozen` included | (none) | SIGNOFF PASS, `--release` PASS | SIGNOFF FAIL, 29 passed, `clocks` failed (slew 61.9 ps); `--release` not run | missed |
+| sign-off of the ECO configuration, `frozen` included | (none) | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, 30 passed (`record` wrote its figures); `--release` PASS, 31 passed | met |
 | release 1.1's configuration on release 1.1's rebuilt layout, same run | SIGNOFF PASS | still PASS | SIGNOFF PASS, 29 passed, the same figures as run 20 | met |
 | start cells moved or removed | | 0 | 0 moved, 0 removed, 0 resized; 227 added | met |
-| setup at SS, hold at FF | +14.4 ps, +7.0 ps | at least +10 and +6 ps | +14.1 ps, +6.6 ps | met |
+| setup at SS, hold at FF | +14.4 ps, +7.0 ps | at least +10 and +6 ps | +14.1 ps, +6.7 ps | met |
 | port-register skew at SS, from the tree alone | 28.3 ps | at most 40 ps | 27.8 ps | met |
 | hold buffers; cell area | 1,208; 6,755.4 um2 | at most 1,500; release 1.1's plus the ECO's own cells | 1,208; 6,787.0 um2 (the 227 ECO cells add 31.6 um2) | met |
 | IR drop, SLVT share, DRC, layers, outline, pins | 2.79%, 5.59%, 0, M1 to M7, 183.924 x 141.480 | within every limit, LEF pins and outline unchanged | 2.79%, 5.57% (`make check-physical`), 0, M1 to M7, unchanged, LEF equal but for its header | met |
-| register clock slew at TT (sign-off's 60 ps) | 52.7 ps | within the limit | 61.9 ps at the counters' leaf | missed |
+| register clock slew at TT (sign-off's 60 ps) | 52.7 ps | within the limit | 52.7 ps, a release 1.1 register (`u_slot_map.leave_slots[167]`); the counters' pins are under it (run 22: 61.9 ps) | met |
 | testbench | 11 runs | every run on the patched RTL and both netlists; mutants and coverage at least release 1.1's | 12 runs pass on the RTL and on both netlists (`gatesim`); mutants 30 of 30 and 20 of 20; coverage 99.31% of lines, 98.80% of branches | met |
-| own scripts on the ECO's netlist and layout | pass | scan shift, reset-X, physical targets, views | all four pass: 9 chains, chain 4 now 962 flops | met |
-| nets rerouted | | bound from a trial route | 381 (bound 400) | met, see below |
-| power at TT | 102.16 mW | | 102.14 mW (clock 3.659, sequential 6.594, combinational 3.075, macro 88.811) | |
+| own scripts on the ECO's netlist and layout | pass | scan shift, reset-X, physical targets, views | all four pass: 9 chains, chain 3 now 961 flops | met |
+| nets rerouted | | bound from a trial route | 378 (bound 400, from run 22's route) | met |
+| power at TT | 102.16 mW | | 102.14 mW (clock 3.659, sequential 6.593, combinational 3.075, macro 88.811) | |
 
-How the release was built. Run 22 started as one `make signoff NUM_CORES=8` from a clean checkout of 8435785. It rebuilt release 1.1's layout with the same database checksums as run 20, and release 1.1's configuration passed on it (29 passed). Its ECO part did not run from that checkout: the ECO script of 8435785 left an overlap when it swapped the clock tap's size (runs/, run 21), so the ECO stages, the ECO's scripts and its sign-off were run on the same build from later commits, the last of them b0fe490 (runs/, run 22). The release is therefore not the product of one clean `make signoff`, which the release 1.2 job asked for, and a clean run of the final commit is still to be made.
+How the release was built. The fix for run 22's clock slew miss (the flops gathered round their leaf buffer) was tried on release 1.1's layout in the development build, where the ECO's whole sign-off passed. Run 23, a clean `make signoff` of d46af9b, stopped in the ECO's GDS merge, which ran beside the final report under `make -j 2`. Run 24, a clean `make signoff NUM_CORES=8` of 79252f2, which runs the two in turn, rebuilt release 1.1's layout with run 20's checksums, built the ECO on it and signed off both (runs/, runs 23 and 24, and release 1.2). `signoff run signoff/pamplonita_counters.toml --release -j 6` on run 24's build passed too (31 passed).
 
 Known weaknesses of release 1.2:
 
-- Sign-off's `clocks` check fails, so release 1.2 is not signed off, and the release sign-off was not run. Three of the release 1.2 job's attempts at the ECO are in runs/, runs 21 and 22.
-- The counters' clock pins reach 61.9 ps at TT against sign-off's 60 ps. The clock tap was chosen on placement parasitics with at most 60 ps at SS, and the routed leaf came out slower. A larger leaf buffer moved the sinks of the upper net by more than the 1 ps that the ECO allows before routing.
-- Detailed routing rerouted 381 nets: the patch's 227, the 40 that it taps or restitches, and about 110 beside them, 23 of them clock nets (the trunks, the clock gates' roots, and four upper nets that the clock tap's search connected for a moment). The `nets_rerouted` bound of 400 comes from this route itself, since the trials' counts were spoiled by a database written after extraction (runs/, run 22). On the extracted layouts a release 1.1 clock pin moved by up to 3.8 ps at SS and 2.4 ps at FF, against 0.91 ps estimated before routing, and hold at FF fell from +7.0 to +6.6 ps.
+- The counters' clock leaf met sign-off's 60 ps only at the third attempt (runs 21, 22 and 24). The tap search still judges slew on placement parasitics, which give a leaf almost no wire delay; the flops now stand within 5.7 um of their buffer along the axes, and the flow's extraction gave their clock pins 56.0 ps at SS and 38.9 ps at FF.
+- The clock tap's 1 ps rule rests on placement estimates and passed by 0.09 ps. On the extracted layouts a release 1.1 clock pin moved by up to 4.4 ps at SS and 2.9 ps at FF (0.91 ps estimated before routing), since detailed routing rerouted clock trunks and upper nets, and hold at FF fell from +7.0 to +6.7 ps.
+- Detailed routing rerouted 378 nets: the patch's 227 and, read from sign-off's frozen DEFs, 40 whose connections the patch changed, 38 clock nets (the `clk` and `ring_clk` trunks, the clock gates' roots, the four upper nets that the tap search connected for a moment and the leaf beside the new buffer) and 74 others beside them. The `nets_rerouted` bound of 400 comes from run 22's route.
 - The `LEAVE_COUNT` taps hang a long branch on the output nets of the `mig_out_valid` and `mig_out_data[200]` port registers, since no cell may stand in the migration band beside them. In the flow's timing their output paths lost 80 and 120 ps of setup at SS (+130 and +70 ps left against the 518 ps budget).
-- The clock tap's 1 ps rule rests on placement estimates and passed by 0.09 ps. The legaliser's choice of site for the new buffer moved the estimate by up to 0.7 ps (runs/, run 21).
-- A metal-only version of this change would have needed spare cells that release 1.1 does not have. The patch uses 32 `SDFHx1`, 98 `NOR2x1`, 31 `OR2x2`, 16 `OR3x1`, 30 `XOR2x1`, 2 `XNOR2x1`, 4 `AND2x2`, 3 `AND3x1`, 1 `AND4x1`, 4 `NAND2x1`, 1 `NAND3x1`, 1 `NOR3x1`, 3 `INVx1` and one `BUFx5` clock buffer, 227 cells, all within 7 um of `regs` (run 22's netlist). A spare field for the next layout would need at least that many of each kind near `regs`, or fewer if the counters were built from full adders.
+- The new scan steps into and out of the counters run from a flop clocked 1.2 ps later than the latest counter and to one 2.8 ps earlier than the earliest, at FF on placement estimates. No patch gate stands on those paths for the timing round to swap; sign-off's shift hold at FF is +6.7 ps.
+- A metal-only version of this change would have needed spare cells that release 1.1 does not have. The patch uses 32 `SDFHx1`, 98 `NOR2x1`, 31 `OR2x2`, 16 `OR3x1`, 30 `XOR2x1`, 2 `XNOR2x1`, 4 `AND2x2`, 3 `AND3x1`, 1 `AND4x1`, 4 `NAND2x1`, 1 `NAND3x1`, 1 `NOR3x1`, 3 `INVx1` and one `BUFx5` clock buffer, 227 cells, all near `regs` (run 24's netlist). A spare field for the next layout would need at least that many of each kind near `regs`, or fewer if the counters were built from full adders.
 
 
 ## Release 1.1: targets and results
@@ -96,7 +96,7 @@ The hold buffers were never a large share of the power, so recovering three quar
 
 ## Status
 
-Release 1.2 (runs 21 and 22): the migration counts are specified, patched into a copy of the RTL, bench and model, reviewed (design review, E1 to E14), built as a 227-cell ECO on release 1.1's layout and signed off but for the counters' clock slew. The ECO scripts are `flow/eco_counters.tcl` and `flow/eco_counters_timing.tcl`, and the ECO's configuration is `signoff/pamplonita_counters.toml`, which shares the modes, macros, crossings and port timing with release 1.1's through `signoff/pamplonita.block.toml`.
+Release 1.2 (runs 21 to 24): the migration counts are specified, patched into a copy of the RTL, bench and model, reviewed (design review, E1 to E14), built as a 227-cell ECO on release 1.1's layout, and signed off by run 24, a clean `make signoff` of 79252f2, after two attempts that missed the counters' clock slew (runs 21 and 22) and one clean run that stopped in the ECO's GDS merge (run 23). The ECO scripts are `flow/eco_counters.tcl` and `flow/eco_counters_timing.tcl`, and the ECO's configuration is `signoff/pamplonita_counters.toml`, which shares the modes, macros, crossings and port timing with release 1.1's through `signoff/pamplonita.block.toml`.
 
 Closed: the specification and interface (with the outcome wherever requests meet), the design review table, the Murphi models of the migration link and the accumulate pipeline, the reference model, the full RTL with one kick lane, the self-checking testbench (eleven runs, including each reset alone in mid-traffic, at its minimum length and in each cycle of a ring transfer, and the collisions; mutants 30 of 30 and 20 of 20, coverage 99.3% of lines and 98.8% of branches), the floorplan, power grid, scan insertion, clock tree, routing, GDS, the timing ECO inside `make signoff`, and the hand-off views with their own read-back check. The testbench is locked for release 1.1.
 
