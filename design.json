@@ -69,7 +69,8 @@
       "+test=ring",
       "+test=exodus",
       "+test=reset_ports",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=counts"
     ]
   },
   "spec": "doc/specification.rst",

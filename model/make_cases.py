@@ -24,6 +24,7 @@ OP_UNLOAD = 0x06
 OP_STUCK = 0x08
 OP_LEAVER_PACKET = 0x09
 OP_HOOK = 0x0A
+OP_COUNTS = 0x0B
 
 # Run modes
 MODE_EAGER = 1
@@ -158,6 +159,7 @@ class Case:
         self.arrivals = None
         self.mode = 0
         self.leaver_packets = []
+        self.count_base = 0
 
     # Trace callbacks of the model
 
@@ -224,6 +226,19 @@ class Case:
             value = self.cell.read(address)
         self.operations.append(word(OP_READ, address, value))
 
+    def counts(self):
+        """Migration counts, checked against the model and against ATOM_COUNT since the last clear."""
+        cell = self.cell
+        self.operations.append(word(OP_COUNTS, 0, self.count_base))
+        self.operations.append((cell.arrive_count << 16) | cell.leave_count)
+
+    def clear_counts(self, leave_data=0xFFFF, arrive_data=0x0001):
+        self.write(pm.LEAVE_COUNT, leave_data)
+        self.write(pm.ARRIVE_COUNT, arrive_data)
+        self.read(pm.LEAVE_COUNT)
+        self.read(pm.ARRIVE_COUNT)
+        self.count_base = self.cell.atom_count()
+
     def hook(self, number):
         self.operations.append(word(OP_HOOK, 0, number))
 
@@ -266,6 +281,7 @@ class Case:
         self.send(list(atoms) + [pm.MARKER_FLIT])
         self.operations.append(word(OP_LOAD))
         self.cell.load()
+        self.counts()
 
     def start(self, mode, arrivals=None, during=None):
         """Start a run; during() adds operations issued while it is busy."""
@@ -278,6 +294,7 @@ class Case:
     def finish(self):
         self.cell.run(self.fast_source, self.slow_source, self)
         self.operations.append(word(OP_WAIT, 0, len(self.steps)))
+        self.counts()
 
     def run(self, mode, arrivals=None, during=None):
         self.start(mode, arrivals, during)
@@ -295,6 +312,7 @@ class Case:
     def unload(self, check=0):
         self.outgoing.extend(self.cell.unload())
         self.operations.append(word(OP_UNLOAD, 0, check))
+        self.counts()
 
     def status_reads(self):
         for address in (pm.STATUS, pm.ATOM_COUNT, pm.STEP_COUNT, pm.STRAY_COUNT):
@@ -427,6 +445,9 @@ def migration_full():
         return [quiet_atom(case_.rng, 1000 + index, lows, highs) for index in range(2)]
 
     case.run_stuck(0, arrivals)
+    # the arrival that waits for a slot is not counted
+    case.read(pm.ARRIVE_COUNT)
+    case.read(pm.LEAVE_COUNT)
     return case
 
 
@@ -583,6 +604,50 @@ def ring():
     return case
 
 
+def heavy_arrivals(lows, highs, departures, limit=400):
+    """Sixty to ninety arrivals a boundary, most of them on their way out again."""
+    def arrivals(case, leavers):
+        rng = case.rng
+        departures.append(leavers)
+        count = min(rng.randint(60, 90), limit - case.cell.atom_count())
+        atoms = []
+        for _ in range(count):
+            if rng.random() < 0.85:
+                atoms.append(edge_atom(rng, rng.randrange(1 << 48), lows, highs, axis=rng.randrange(2)))
+            else:
+                atoms.append(random_atom(rng, rng.randrange(1 << 48), lows, highs))
+        return atoms
+    return arrivals
+
+
+def counts_migration():
+    """Heavy migration at every k, with the counts cleared while idle and written while busy."""
+    case = Case("counts_migration", 11)
+    lows, highs = [0x4000, 0xF000, 0x1234], [0xC000, 0x1000, 0x1234]
+    case.bounds(lows, highs)
+    case.factors(WORKLOAD_FACTORS)
+    case.load(initial_atoms(case.rng, 240, lows, highs, edge_fraction=0.4))
+    departures = []
+
+    def dropped_clears(case_):
+        case_.write_dropped(pm.LEAVE_COUNT, 0x0000)
+        case_.write_dropped(pm.ARRIVE_COUNT, 0xFFFF)
+
+    for log2k in range(4):
+        if log2k == 2:
+            case.clear_counts()
+        case.configure(log2k, 2)
+        case.run(0, heavy_arrivals(lows, highs, departures), dropped_clears if log2k == 1 else None)
+        case.status_reads()
+        if log2k == 1:
+            case.write(pm.STATUS, 0x20)
+            case.read(pm.STATUS)
+    if min(departures) < 40:
+        raise RuntimeError(f"counts_migration: leavers per boundary {departures}")
+    case.unload()
+    return case
+
+
 EXODUS_DRIFT = 1 << 20
 
 
@@ -639,14 +704,16 @@ def exodus():
 
 
 def main():
-    cases = [workload(), backpressure(), migration_full(), migration_near_full(), migration(), *reset_traffic(), corners(), ring(), exodus()]
+    cases = [workload(), backpressure(), migration_full(), migration_near_full(), migration(), *reset_traffic(),
+             corners(), ring(), exodus(), counts_migration()]
     total = 0
     for case in cases:
         size = case.write_files()
         total += size
         stray = case.cell.stray_count
         print(f"{case.name}: {len(case.steps)} position steps, {len(case.network)} flits in, "
-              f"{len(case.outgoing)} flits out, {size} bytes, stray {stray}")
+              f"{len(case.outgoing)} flits out, {size} bytes, stray {stray}, "
+              f"leave {case.cell.leave_count}, arrive {case.cell.arrive_count}")
     print(f"total {total} bytes")
 
 

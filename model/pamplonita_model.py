@@ -22,6 +22,8 @@ STRAY_COUNT = 0x05
 ATOM_COUNT = 0x06
 STEP_COUNT = 0x07
 CELL_BOUNDS = 0x08
+LEAVE_COUNT = 0x0E
+ARRIVE_COUNT = 0x0F
 FACTORS = 0x10
 
 COMMAND_RUN = 1
@@ -152,6 +154,8 @@ class Cell:
         self.sums = [[[0, 0, 0] for _ in range(SLOTS)] for _ in range(2)]
         self.registers = {address: 0 for address in range(0x20)}
         self.stray_count = 0
+        self.leave_count = 0
+        self.arrive_count = 0
         self.step_count = 0
         self.overflow = False
         self.write_dropped = False
@@ -168,7 +172,11 @@ class Cell:
                 self.write_dropped = False
         elif address == STRAY_COUNT:
             self.stray_count = 0
-        elif address in (LOG2K, OUTER_STEPS) or CELL_BOUNDS <= address <= 0x0D or address >= FACTORS:
+        elif address == LEAVE_COUNT:
+            self.leave_count = 0
+        elif address == ARRIVE_COUNT:
+            self.arrive_count = 0
+        elif address in (LOG2K, OUTER_STEPS) or CELL_BOUNDS <= address <= 0x0D or FACTORS <= address < FACTORS + 16:
             if address == LOG2K:
                 value &= 3
             self.registers[address] = value
@@ -184,7 +192,11 @@ class Cell:
             return self.atom_count()
         if address == STEP_COUNT:
             return self.step_count
-        if address in (LOG2K, OUTER_STEPS) or CELL_BOUNDS <= address <= 0x0D or address >= FACTORS:
+        if address == LEAVE_COUNT:
+            return self.leave_count
+        if address == ARRIVE_COUNT:
+            return self.arrive_count
+        if address in (LOG2K, OUTER_STEPS) or CELL_BOUNDS <= address <= 0x0D or FACTORS <= address < FACTORS + 16:
             return self.registers[address]
         return 0
 
@@ -265,6 +277,7 @@ class Cell:
                 flits.append(self.words[slot])
                 self.words[slot] = None
                 self.leaving[slot] = False
+                self.leave_count = (self.leave_count + 1) & MASK16
         flits.append(MARKER_FLIT)
         return flits
 
@@ -299,6 +312,7 @@ class Cell:
                 raise Overflow(placed)
             self.network.pop(0)
             self.words[slot] = flit
+            self.arrive_count = (self.arrive_count + 1) & MASK16
             placed.append(slot)
 
     # Commands
@@ -312,6 +326,7 @@ class Cell:
             if self.words[slot] is not None:
                 flits.append(self.words[slot])
                 self.words[slot] = None
+                self.leave_count = (self.leave_count + 1) & MASK16
         flits.append(MARKER_FLIT)
         return flits
 

@@ -355,13 +355,61 @@ def test_registers():
     assert cell.read(pm.ID) == 0x5049
     cell.write(pm.LOG2K, 7)
     assert cell.read(pm.LOG2K) == 3
-    cell.write(0x0E, 5)
-    assert cell.read(0x0E) == 0
+    cell.write(0x20, 5)
+    assert cell.read(0x20) == 0
     cell.write(pm.FACTORS + 15, 0xABCD)
     assert cell.read(pm.FACTORS + 15) == 0xABCD
     cell.stray_count = 9
     cell.write(pm.STRAY_COUNT, 0)
     assert cell.read(pm.STRAY_COUNT) == 0
+
+
+def test_migration_counts():
+    cell = pm.Cell()
+    cell.write(pm.CELL_BOUNDS, 0x1000)
+    cell.write(pm.CELL_BOUNDS + 1, 0x2000)
+    cell.write(pm.OUTER_STEPS, 1)
+    inside = [pm.pack_state((0x18000000, 0, 0), (0, 0, 0), tag=t) for t in range(3)]
+    outside = pm.pack_state((0x30000000, 0, 0), (0, 0, 0), tag=9)
+    cell.network = inside + [outside, pm.MARKER_FLIT]
+    cell.load()
+    assert (cell.read(pm.ARRIVE_COUNT), cell.read(pm.LEAVE_COUNT)) == (4, 0)
+    # one leaver and its end marker out, one arrival and the network's marker in
+    cell.network = [inside[0], pm.MARKER_FLIT]
+    cell.run(null_source, null_source, Trace())
+    assert (cell.read(pm.ARRIVE_COUNT), cell.read(pm.LEAVE_COUNT)) == (5, 1)
+    cell.unload()
+    assert (cell.read(pm.ARRIVE_COUNT), cell.read(pm.LEAVE_COUNT)) == (5, 5)
+    assert cell.atom_count() == (cell.arrive_count - cell.leave_count) & pm.MASK16
+    cell.write(pm.LEAVE_COUNT, 0x1234)
+    cell.write(pm.ARRIVE_COUNT, 0xFFFF)
+    assert (cell.read(pm.ARRIVE_COUNT), cell.read(pm.LEAVE_COUNT)) == (0, 0)
+
+
+def test_migration_counts_wrap():
+    cell = pm.Cell()
+    atoms = [pm.pack_state((t, 0, 0), (0, 0, 0), tag=t) for t in range(512)]
+    for pair in range(128):
+        cell.network = list(atoms) + [pm.MARKER_FLIT]
+        cell.load()
+        if pair == 127:
+            assert (cell.arrive_count, cell.leave_count) == (0, 0xFE00)
+            assert cell.atom_count() == (cell.arrive_count - cell.leave_count) & pm.MASK16
+        cell.unload()
+    assert (cell.arrive_count, cell.leave_count, cell.atom_count()) == (0, 0, 0)
+
+
+def test_waiting_arrival_not_counted():
+    cell = pm.Cell()
+    cell.network = [pm.pack_state((0, 0, 0), (0, 0, 0), tag=t) for t in range(512)] + [pm.MARKER_FLIT]
+    cell.load()
+    cell.write(pm.OUTER_STEPS, 1)
+    cell.network = [pm.pack_state((1, 1, 1), (0, 0, 0), tag=999), pm.MARKER_FLIT]
+    try:
+        cell.run(null_source, null_source, Trace())
+    except pm.Overflow:
+        pass
+    assert cell.read(pm.ARRIVE_COUNT) == 512
 
 
 if __name__ == "__main__":

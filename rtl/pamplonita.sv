@@ -106,6 +106,8 @@ module pamplonita #(
   logic         slow_stray;
   logic [9:0]   atom_count;
   logic [15:0]  step_count;
+  logic         leave_flit;
+  logic         arrival_write;
   logic         command_run;
   logic         command_load;
   logic         command_unload;
@@ -130,6 +132,8 @@ module pamplonita #(
     .activity(activity),
     .overflow(overflow),
     .stray({slow_stray, fast_stray}),
+    .leave(leave_flit),
+    .arrive(arrival_write),
     .atom_count(atom_count),
     .step_count(step_count),
     .command_run(command_run),
@@ -525,6 +529,10 @@ module pamplonita #(
     .mig_in_data(mig_in_data),
     .mig_in_credit(mig_in_credit)
   );
+
+  // Migration events for the counts: an atom flit on the output port, and an arrival's state write
+  assign leave_flit = mig_out_valid && !mig_out_data[200];
+  assign arrival_write = in_state_ce != 2'b00;
 
   // State SRAM ports. The lanes own both banks while a pass is active and the
   // migration units use them otherwise; the sequencer never runs the two together,

@@ -19,6 +19,8 @@ module regs (
   input  logic [1:0]   activity,
   input  logic         overflow,
   input  logic [1:0]   stray,
+  input  logic         leave,
+  input  logic         arrive,
   input  logic [9:0]   atom_count,
   input  logic [15:0]  step_count,
   output logic         command_run,
@@ -38,6 +40,8 @@ module regs (
   localparam logic [6:0] ADDRESS_STRAY_COUNT = 7'h05;
   localparam logic [6:0] ADDRESS_ATOM_COUNT = 7'h06;
   localparam logic [6:0] ADDRESS_STEP_COUNT = 7'h07;
+  localparam logic [6:0] ADDRESS_LEAVE_COUNT = 7'h0e;
+  localparam logic [6:0] ADDRESS_ARRIVE_COUNT = 7'h0f;
   localparam logic [15:0] ID_VALUE = 16'h5049;
 
   // Handshake synchronisers
@@ -185,6 +189,30 @@ module regs (
     end
   end
 
+  // Migration counts, wrapping; a clear drops the count before this cycle's event
+  logic [15:0] leave_count;
+  logic [15:0] arrive_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      leave_count <= 16'd0;
+    end else if (write_accepted && access_address == ADDRESS_LEAVE_COUNT) begin
+      leave_count <= {15'd0, leave};
+    end else begin
+      leave_count <= leave_count + {15'd0, leave};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrive_count <= 16'd0;
+    end else if (write_accepted && access_address == ADDRESS_ARRIVE_COUNT) begin
+      arrive_count <= {15'd0, arrive};
+    end else begin
+      arrive_count <= arrive_count + {15'd0, arrive};
+    end
+  end
+
   // Read data, held until the next access
   logic [15:0] read_value;
 
@@ -198,6 +226,8 @@ module regs (
       ADDRESS_STRAY_COUNT: read_value = stray_count;
       ADDRESS_ATOM_COUNT: read_value = {6'd0, atom_count};
       ADDRESS_STEP_COUNT: read_value = step_count;
+      ADDRESS_LEAVE_COUNT: read_value = leave_count;
+      ADDRESS_ARRIVE_COUNT: read_value = arrive_count;
       default: begin
         if (access_address >= 7'h08 && access_address <= 7'h0d) begin
           read_value = bounds[16 * access_address[2:0] +: 16];

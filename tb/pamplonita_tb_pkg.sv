@@ -14,6 +14,7 @@ package pamplonita_tb_pkg;
   localparam logic [7:0] OP_STUCK = 8'h08;
   localparam logic [7:0] OP_LEAVER_PACKET = 8'h09;
   localparam logic [7:0] OP_HOOK = 8'h0A;
+  localparam logic [7:0] OP_COUNTS = 8'h0B;
 
   // Run modes
   localparam int MODE_EAGER = 1;
@@ -21,6 +22,7 @@ package pamplonita_tb_pkg;
   localparam int MODE_STRAY = 4;
   localparam int MODE_FLOOD = 8;
   localparam int MODE_DIRECTED = 16;
+  localparam int MODE_QUIET = 32;
 
   // Unload checks
   localparam int UNLOAD_SCALING_REFERENCE = 1;
@@ -35,6 +37,8 @@ package pamplonita_tb_pkg;
   localparam logic [6:0] REG_STRAY_COUNT = 7'h05;
   localparam logic [6:0] REG_ATOM_COUNT = 7'h06;
   localparam logic [6:0] REG_CELL_LO_X = 7'h08;
+  localparam logic [6:0] REG_LEAVE_COUNT = 7'h0E;
+  localparam logic [6:0] REG_ARRIVE_COUNT = 7'h0F;
   localparam logic [6:0] REG_FACTOR_0 = 7'h10;
 
   localparam logic [7:0] HEAVY_CODE = 8'h5A;
