@@ -28,7 +28,7 @@ ORFS = mkdir -p $(FLOW_WORK) && TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FL
 SIGNOFF_CONFIG = signoff/pamplonita.toml
 
 # Scripts that make signoff runs after the sign-off command, each from the project's root
-SIGNOFF_SCRIPTS = check-reset-x-netlist check-scan check-physical check-views
+SIGNOFF_SCRIPTS = check-reset-x-netlist check-scan check-physical check-views check-spare
 
 .PHONY: synth floorplan place cts route final views routed-timing eco ci-place early floorplan-check floorplan-check-selftest model bench signoff clean-flow
 
@@ -79,9 +79,21 @@ views:
 	    $(VIEWS_WORK)/$${mode}_fast.tcl $(VIEWS)/pamplonita.v $(RESULTS_VARIANT) $(VIEWS)/pamplonita_$$mode.sdc || exit 1; \
 	done
 
-# The views read back as the chip level reads them
+# The views read back as the chip level reads them, and the LEF's pins and outline against release 1.2's,
+# so that the chip takes this block in its place
+RELEASE_1_2_LEF = views/release_1.2/pamplonita.lef
 check-views:
 	scripts/views_check $(VIEWS)
+	scripts/lef_pins_compare $(RELEASE_1_2_LEF) $(VIEWS)/pamplonita.lef
+
+# A LEF with one pin moved by two tracks must fail the comparison
+lef-compare-selftest:
+	mkdir -p $(FLOW_BUILD)/selftest
+	sed 's/RECT  91.968 141.24 91.992 141.48/RECT  91.920 141.24 91.944 141.48/' $(RELEASE_1_2_LEF) > $(FLOW_BUILD)/selftest/moved_pin.lef
+	! cmp -s $(RELEASE_1_2_LEF) $(FLOW_BUILD)/selftest/moved_pin.lef
+	if scripts/lef_pins_compare $(RELEASE_1_2_LEF) $(FLOW_BUILD)/selftest/moved_pin.lef; then \
+	  echo "the LEF comparison passed a moved pin"; exit 1; fi
+	echo "the LEF comparison failed the moved pin, as it must"
 
 # Timing of the routed block
 # Sign-off's timing group on the routed layout gives the ECO its extraction and effective constraints.
@@ -95,21 +107,18 @@ routed-timing:
 	done
 
 # Timing ECO on the routed block
-# Threshold-voltage swaps against the routed block's misses, timed from sign-off's parasitics and effective
-# constraints, one corner a session: port registers' leaf clock buffers at SS, setup at SS, hold at FF in
-# both modes, and setup again. The result is the flow variant eco, with its own final report, netlist,
-# SPEF and GDS.
+# Threshold-voltage swaps of data cells against the routed block's misses, timed from sign-off's parasitics
+# and effective constraints, one corner a session: setup at SS, hold at FF in both modes, and setup again.
+# No clock cell is swapped. The result is the flow variant eco, with its own final report, netlist, SPEF and
+# GDS. The report writes the DEF that the GDS merge reads, so the two run one after the other.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/pamplonita/eco
 ECO_TIMING = $(abspath $(ROUTED_SIGNOFF))
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 eco:
 	mkdir -p $(ECO_RESULTS)
-	cp $(ROUTED)/1_2_yosys.v $(ROUTED)/2_floorplan.odb $(ROUTED)/scan_chains.txt $(ECO_RESULTS)/
-	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_0_clock CORNERS=slow ECO_STEP=clock \
-	  ECO_IN=$(ROUTED)/6_final.odb ECO_OUT=$(ECO_RESULTS)/eco_0_clock.odb \
-	  ECO_SPEF=$(ECO_TIMING)/parasitics/SS.spef ECO_SDC=$(ECO_TIMING)/timing/func/SS/effective.sdc
+	cp $(ROUTED)/1_2_yosys.v $(ROUTED)/2_floorplan.odb $(ROUTED)/scan_chains.txt $(ROUTED)/spare_field.txt $(ECO_RESULTS)/
 	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_1_setup CORNERS=slow ECO_STEP=setup \
-	  ECO_IN=$(ECO_RESULTS)/eco_0_clock.odb ECO_OUT=$(ECO_RESULTS)/eco_1_setup.odb \
+	  ECO_IN=$(ROUTED)/6_final.odb ECO_OUT=$(ECO_RESULTS)/eco_1_setup.odb \
 	  ECO_SPEF=$(ECO_TIMING)/parasitics/SS.spef ECO_SDC=$(ECO_TIMING)/timing/func/SS/effective.sdc
 	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_2_hold CORNERS=fast ECO_STEP=hold \
 	  ECO_IN=$(ECO_RESULTS)/eco_1_setup.odb ECO_OUT=$(ECO_RESULTS)/eco_2_hold.odb \
@@ -121,73 +130,8 @@ eco:
 	  ECO_IN=$(ECO_RESULTS)/eco_3_hold_shift.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  ECO_SPEF=$(ECO_TIMING)/parasitics/SS.spef ECO_SDC=$(ECO_TIMING)/timing/func/SS/effective.sdc
 	cp $(ROUTED)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-
-# Release 1.2: the migration counts, as a functional ECO on release 1.1's final layout
-# Release 1.1's sources stay as they are. The RTL, testbench and model changes are patches in eco/, which
-# are applied to copies under build/eco/src.
-ECO_SOURCES = build/eco/src
-ECO_PATCHES = $(wildcard eco/*.patch)
-.PHONY: eco-sources
-eco-sources:
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb model tests $(ECO_SOURCES)/
-	for patch in eco/rtl.patch eco/tb.patch eco/model.patch; do \
-	  if [ -f $$patch ]; then patch -s -d $(ECO_SOURCES) -p1 < $$patch || exit 1; fi; \
-	done
-	if [ -f eco/model.patch ]; then python3 $(ECO_SOURCES)/model/make_cases.py; fi
-
-# The patched RTL synthesised alone, as flow variant counters: the ECO's reference netlist for equivalence
-ECO_VARIANT = counters
-ECO_RTL = $(abspath $(ECO_SOURCES))/rtl
-.PHONY: eco-synth
-eco-synth: eco-sources
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$$(ls $(ECO_RTL)/*.sv | sort | tr '\n' ' ')" synth
-
-# The functional ECO on release 1.1's final layout (flow variant eco), written as flow variant counters
-COUNTERS_RESULTS = $(FLOW_WORK)/results/asap7/pamplonita/$(ECO_VARIANT)
-COUNTERS_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run
-.PHONY: counters
-counters:
-	test -s $(COUNTERS_RESULTS)/1_2_yosys.v || { echo "counters: make eco-synth first"; exit 1; }
-	cp $(ECO_RESULTS)/2_floorplan.odb $(COUNTERS_RESULTS)/
-	$(COUNTERS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_counters.tcl RUN_LOG_NAME_STEM=counters_1_patch \
-	  ECO_IN=$(ECO_RESULTS)/6_final.odb ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  ECO_CHAINS_IN=$(ECO_RESULTS)/scan_chains.txt ECO_CHAINS_OUT=$(COUNTERS_RESULTS)/scan_chains.txt \
-	  ECO_PLACED=$(COUNTERS_RESULTS)/counters_1_placed.odb ECO_OUT=$(COUNTERS_RESULTS)/counters_2_routed.odb
-
-# Timing round on the routed patch, one corner a session, then the final report and GDS. The report
-# writes the DEF that the GDS merge reads, so the two run one after the other even under make -j
-# (run 23 merged before the DEF existed).
-COUNTERS_TIMING = $(COUNTERS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_counters_timing.tcl
-.PHONY: counters-final
-counters-final:
-	$(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_2_extract CORNERS=slow ECO_STEP=extract ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  ECO_IN=$(COUNTERS_RESULTS)/counters_2_routed.odb ECO_SPEF_OUT=$(COUNTERS_RESULTS)/counters_2_routed.spef
-	$(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_3_setup CORNERS=slow ECO_STEP=setup ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  ECO_SPEF=$(COUNTERS_RESULTS)/counters_2_routed.spef ECO_IN=$(COUNTERS_RESULTS)/counters_2_routed.odb ECO_OUT=$(COUNTERS_RESULTS)/counters_3_setup.odb
-	$(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_4_hold CORNERS=fast ECO_STEP=hold ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-	  ECO_SPEF=$(COUNTERS_RESULTS)/counters_2_routed.spef ECO_IN=$(COUNTERS_RESULTS)/counters_3_setup.odb ECO_OUT=$(COUNTERS_RESULTS)/counters_4_hold.odb
-	$(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_5_hold_shift CORNERS=fast ECO_STEP=hold \
-	  ECO_SDC=$(CURDIR)/flow/constraints/pamplonita_shift.sdc ECO_SPEF=$(COUNTERS_RESULTS)/counters_2_routed.spef \
-	  ECO_IN=$(COUNTERS_RESULTS)/counters_4_hold.odb ECO_OUT=$(COUNTERS_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(COUNTERS_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
-
-# Release 1.1's clock arrivals and the paths from the tapped registers, on the start layout and on the
-# ECO's, each extracted by the flow, at SS and FF
-.PHONY: counters-report
-counters-report:
-	for corner in slow fast; do \
-	  $(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_report_before_$$corner CORNERS=$$corner ECO_STEP=report \
-	    ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO_IN=$(ECO_RESULTS)/6_final.odb \
-	    ECO_ARRIVALS=$(COUNTERS_RESULTS)/clock_arrivals_$$corner.txt || exit 1; \
-	  $(COUNTERS_TIMING) RUN_LOG_NAME_STEM=counters_report_after_$$corner CORNERS=$$corner ECO_STEP=report \
-	    ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO_IN=$(COUNTERS_RESULTS)/6_final.odb \
-	    ECO_BEFORE=$(COUNTERS_RESULTS)/clock_arrivals_$$corner.txt || exit 1; \
-	done
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # Continuous integration
 # The placement stage ends in flow/place_checks.tcl, which stops the flow on an unconstrained endpoint,
@@ -234,42 +178,25 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # Full sign-off from a clean build
-# The flow routes release 1.1's block, sign-off's timing group times it, and the timing ECO mends what is
-# left. Release 1.1's views, scripts and sign-off then run beside the functional ECO that adds the
-# migration counts on that layout, and the ECO's own views, scripts and sign-off follow. Each sign-off
-# verdict is the last line of its own run, and a script that failed is said after both.
-COUNTERS_VIEWS = build/views_counters
-COUNTERS_CONFIG = signoff/pamplonita_counters.toml
+# The flow routes the block, sign-off's timing group times it, the timing ECO mends what is left, and the
+# views, the project's scripts and sign-off follow. The sign-off verdict is the last line of its own run, and
+# a script that failed is said after it.
 signoff:
-	rm -rf $(FLOW_WORK) $(VIEWS) $(COUNTERS_VIEWS) $(ROUTED_SIGNOFF) build/eco build/verdicts
+	rm -rf $(FLOW_WORK) $(VIEWS) $(ROUTED_SIGNOFF) build/verdicts
 	mkdir -p build/verdicts
 	$(MAKE) final
 	$(MAKE) routed-timing
 	$(MAKE) eco
-	$(MAKE) -j 2 signoff-release-1.1 counters-layout
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) RESULTS_VARIANT=$(ECO_VARIANT) VIEWS=$(COUNTERS_VIEWS) \
-	  || echo "release 1.2: one of $(SIGNOFF_SCRIPTS) failed" >> build/verdicts/scripts
-	signoff run $(COUNTERS_CONFIG) -j $(NUM_CORES) --record || echo "release 1.2: SIGNOFF not passed" >> build/verdicts/signoff
-	cat build/verdicts/* 2> /dev/null; test -z "$$(cat build/verdicts/* 2> /dev/null)"
-
-.PHONY: signoff-release-1.1 counters-layout
-signoff-release-1.1:
 	$(MAKE) views
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) || echo "release 1.1: one of $(SIGNOFF_SCRIPTS) failed" >> build/verdicts/scripts
-	signoff run $(SIGNOFF_CONFIG) -j 6 --record || echo "release 1.1: SIGNOFF not passed" >> build/verdicts/signoff
-
-counters-layout:
-	$(MAKE) eco-synth
-	$(MAKE) counters
-	$(MAKE) counters-final
-	$(MAKE) counters-report
-	$(MAKE) views RESULTS_VARIANT=$(ECO_VARIANT) VIEWS=$(COUNTERS_VIEWS)
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) || echo "one of $(SIGNOFF_SCRIPTS) failed" >> build/verdicts/scripts
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || echo "SIGNOFF not passed" >> build/verdicts/signoff
+	cat build/verdicts/* 2> /dev/null; test -z "$$(cat build/verdicts/* 2> /dev/null)"
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
 # The project's own checks, beyond what the sign-off command measures
-.PHONY: check-reset-x check-reset-x-netlist check-scan check-physical check-views selftest-scripts
+.PHONY: check-reset-x check-reset-x-netlist check-scan check-physical check-views check-spare check-spare-selftest lef-compare-selftest selftest-scripts
 
 check-reset-x:
 	scripts/reset_x_check rtl
@@ -279,6 +206,14 @@ check-reset-x-netlist:
 
 check-scan:
 	scripts/scan_shift_check $(RESULTS)/6_final.v
+
+# The spare-cell field on the final layout, and its self-test on the placed block
+check-spare:
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' scripts/spare_field_check $(RESULTS)/6_final.odb $(RESULTS)/spare_field.txt $(RESULTS)/scan_chains.txt
+
+check-spare-selftest:
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' scripts/spare_field_check selftest $(ROUTED)/3_place.odb $(ROUTED)/spare_field.txt \
+	  $(firstword $(wildcard $(ROUTED)/scan_chains_placed.txt) $(ROUTED)/scan_chains.txt) placed
 
 # Clock slew, skew and insertion in both modes, from their SDCs
 check-physical:

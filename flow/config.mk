@@ -44,11 +44,11 @@ export ABC_AREA = 0
 # DONT_USE_CELLS is passed on make's command line (see the Makefile), because the platform overwrites it here.
 
 # Floorplan
-# The outline is derived from the netlist in outline.tcl, at the specification's starting utilisation.
-export PAMPLONITA_UTILISATION = 56
-export PAMPLONITA_ASPECT = 1.3
-export CORE_MARGIN = 1.08
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+# The outline is fixed: release 1.2's die of 183.924 x 141.480 um with a core margin of 1.08 um, so that the
+# macro and pin positions, which follow from the core, stay as they were. The starting utilisation, with and
+# without the spare-cell field, is reported by flow/spare_field.tcl.
+export DIE_AREA = 0 0 183.924 141.48
+export CORE_AREA = 1.08 1.08 182.844 140.4
 
 # Macros and pins are placed in the footprint hook, so the flow's own pin placement is skipped.
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -58,6 +58,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Spare-cell field, placed and FIXED at the end of the floorplan stage, before global placement
+export POST_PDN_TCL = $(FLOW_DIR)/spare_field.tcl
 
 # Placement
 # Just above the starting utilisation, so that logic spreads over the core and leaves room at the macro pins.
@@ -78,13 +81,17 @@ export CLOCK_WIRE_BUFFER = BUFx8_ASAP7_75t_L
 # Each is the 99th percentile of the amount by which the flow's hold slack at global route exceeded
 # sign-off's on run 11, by class, plus the ECO's hold target (runs, timing correlation). Registers and
 # SRAMs keep 15 ps. Port inputs need less once each stage picks its own reference register, and a scan step
-# between flops of one clock leaf shares its whole clock path.
+# between flops of one clock leaf shares its whole clock path. The paths from the scan_in ports to the chains'
+# first flops are a class of their own: the specification's 8 ps plus the largest gap between the flow's
+# hold at global route and sign-off's on those nine paths in a trial route (runs, scan-input correlation).
 export HOLD_SLACK_MARGIN = 15
 export PORT_HOLD_SLACK_MARGIN = 11
 export SCAN_HOLD_SLACK_MARGIN = 10
+export SCAN_IN_HOLD_SLACK_MARGIN = 25
 export GRT_HOLD_SLACK_MARGIN = 15
 export GRT_PORT_HOLD_SLACK_MARGIN = 11
 export GRT_SCAN_HOLD_SLACK_MARGIN = 10
+export GRT_SCAN_IN_HOLD_SLACK_MARGIN = 25
 export HOLD_PORT_INPUTS = fast_t* slow_t* pos_tready mig_in_* mig_out_credit ring_in_*
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 

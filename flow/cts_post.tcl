@@ -401,6 +401,41 @@ dict for {macro entry} $macro_taps {
   }
 }
 
+# Spare flops onto their nearest ungated leaf
+# The builder clusters sinks by place and count, and in the trial it hung three spare flops on leaves 22 to
+# 41 um away. Each goes to the nearest leaf buffer of the register tree that also clocks functional flops.
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e30
+  foreach net $leaf_nets {
+    set functional 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]] && \
+          ![string match spare_* [[$iterm getInst] getName]]} {
+        set functional 1
+        break
+      }
+    }
+    if {!$functional} continue
+    set distance [distance $net $x $y]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best ne "" && $best ne [$clock_pin getNet]} {
+    set from [[$clock_pin getNet] getName]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    utl::report [format "Clock tree: %s moved from %s to %s, %.1f um from its buffer" [$inst getName] $from \
+      [$best getName] $best_distance]
+  }
+}
+update_clock_timing
+
 source $::env(PAMPLONITA_FLOW_DIR)/scan_restitch.tcl
 
 # Timing repair

@@ -2,6 +2,7 @@
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 set ::env(PORT_HOLD_SLACK_MARGIN) $::env(GRT_PORT_HOLD_SLACK_MARGIN)
 set ::env(SCAN_HOLD_SLACK_MARGIN) $::env(GRT_SCAN_HOLD_SLACK_MARGIN)
+set ::env(SCAN_IN_HOLD_SLACK_MARGIN) $::env(GRT_SCAN_IN_HOLD_SLACK_MARGIN)
 source $::env(PAMPLONITA_FLOW_DIR)/hold_repair.tcl
 
 # Port delays under this stage's estimate

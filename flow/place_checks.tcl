@@ -70,10 +70,12 @@ foreach line [split $messages "\n"] {
 }
 
 # check_setup takes an output or flop input with only a hold check for a constrained one.
+# A spare flop's D is tied low, so it has no path to check.
 set setup_free {}
 foreach pin [concat [get_pins -quiet -of_objects [all_registers -cells] -filter "direction == input"] [all_outputs]] {
   set name [get_full_name $pin]
   if {[regexp {/} $name] && ![regexp {/(D|SI)$} $name]} continue
+  if {[regexp {^spare_.*/D$} $name]} continue
   if {[get_property $pin slack_max] > 1e29} { lappend setup_free $name }
 }
 foreach name [lrange $setup_free 0 19] {

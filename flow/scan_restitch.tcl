@@ -146,10 +146,15 @@ proc order_strip {strip} {
 # Chain ends
 # The first flop of a chain captures from scan_in and the last launches to scan_out, so both are port
 # registers, which sign-off holds to 5% of the period from the mean clock arrival. Walked latest leaf
-# first, a chain would start on its latest flop and end on its earliest, so the unit nearest the mean
-# goes first and the reset flop nearest the mean goes last. The last flop must be on the free clock, since
-# a gate may stay shut in reset, and its reset must win over any enable (Yosys's $_SDFF_ and $_SDFFE_, not
+# first, a chain would start on its latest flop and end on its earliest, so the first and last units are
+# taken out of the walk and chosen apart. The first is the unit nearest the chain's scan_in port among those
+# within scan_first_window of the mean arrival (the nearest the mean if none is), so that the net from the
+# port is short: the global route estimate overstated the long one (runs 11 and 18), and hold repair then
+# left too little on it. The last is the reset flop nearest the mean. It must be on the free clock, since a
+# gate may stay shut in reset, and its reset must win over any enable (Yosys's $_SDFF_ and $_SDFFE_, not
 # $_SDFFCE_), so that scan_out is known once reset has been held for a clock.
+set ::scan_first_window 10.0
+
 proc nearest_mean {members mean {reset 0}} {
   set best -1
   set best_offset 1e30
@@ -170,9 +175,90 @@ proc nearest_mean {members mean {reset 0}} {
   return $best
 }
 
-proc chain_ends {members mean} {
-  set first [nearest_mean $members $mean]
-  set members [concat [list [lindex $members $first]] [lreplace $members $first $first]]
+proc reset_unit {unit} {
+  set group [lindex $unit 5]
+  if {[llength $group] != 1 || [lindex $unit 4] ne ""} {
+    return 0
+  }
+  set name [[lindex $group 0] getName]
+  return [expr {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]}]
+}
+
+# A strip with no reset flop to end on takes the one nearest its west or east end from a strip with two
+# or more.
+proc lend_reset {strips} {
+  for {set chain 0} {$chain < [llength $strips]} {incr chain} {
+    set strip [lindex $strips $chain]
+    set found 0
+    foreach unit $strip {
+      incr found [reset_unit $unit]
+    }
+    if {$found} continue
+    set xs [lsort -integer [lmap unit $strip {lindex $unit 0}]]
+    set west [lindex $xs 0]
+    set east [lindex $xs end]
+    set best ""
+    set best_distance 1e30
+    for {set other 0} {$other < [llength $strips]} {incr other} {
+      if {$other == $chain} continue
+      set members [lindex $strips $other]
+      set resets 0
+      foreach unit $members {
+        incr resets [reset_unit $unit]
+      }
+      if {$resets < 2} continue
+      for {set index 0} {$index < [llength $members]} {incr index} {
+        set unit [lindex $members $index]
+        if {![reset_unit $unit]} continue
+        set x [lindex $unit 0]
+        set distance [expr {$x < $west ? $west - $x : ($x > $east ? $x - $east : 0)}]
+        if {$distance < $best_distance} {
+          set best [list $other $index]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 933 "Scan restitch: no flop with a synchronous reset for chain $chain"
+    }
+    lassign $best other index
+    set unit [lindex $strips $other $index]
+    lset strips $other [lreplace [lindex $strips $other] $index $index]
+    lset strips $chain [concat $strip [list $unit]]
+    utl::report "Scan restitch: chain $chain takes [[lindex $unit 5 0] getName] from chain $other to end on"
+  }
+  return $strips
+}
+
+proc nearest_port {members mean port} {
+  set box [$port getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best [nearest_mean $members $mean]
+  set window [expr {max($::scan_first_window, abs([lindex $members $best 3] - $mean))}]
+  set best_distance 1e30
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    set unit [lindex $members $index]
+    if {abs([lindex $unit 3] - $mean) > $window} continue
+    set distance [expr {abs([lindex $unit 0] - $port_x) + abs([lindex $unit 1] - $port_y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc chain_ends {members mean port} {
+  set first [nearest_port $members $mean $port]
+  set unit [lindex $members $first]
+  set box [$port getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  utl::report [format "Scan restitch: %s starts at %s, %.1f um from the port, %+.1f ps from the mean arrival" \
+    [$port getName] [[lindex $unit 5 0] getName] \
+    [expr {double(abs([lindex $unit 0] - ([$box xMin] + [$box xMax]) / 2) + abs([lindex $unit 1] - ([$box yMin] + [$box yMax]) / 2)) / $dbu}] \
+    [expr {[lindex $unit 3] - $mean}]]
+  set members [concat [list $unit] [lreplace $members $first $first]]
   set last [nearest_mean [lrange $members 1 end] $mean 1]
   if {$last < 0} {
     utl::error FLW 932 "Scan restitch: no flop with a synchronous reset to end a chain on"
@@ -251,13 +337,19 @@ set crossings [dict create leaf 0 later 0 gate 0]
 set core_units [leaf_order [dict get $units clk]]
 set core_mean [mean_of $core_units]
 set count [llength $core_units]
+set strips {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set strip [lrange $core_units [expr {$chain * $count / 8}] [expr {($chain + 1) * $count / 8 - 1}]]
-  restitch $chain clk [chain_ends [order_strip $strip] $core_mean]
+  lappend strips [lrange $core_units [expr {$chain * $count / 8}] [expr {($chain + 1) * $count / 8 - 1}]]
+}
+set strips [lend_reset $strips]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set strip [lindex $strips $chain]
+  restitch $chain clk [chain_ends [order_strip $strip] $core_mean [$block findBTerm "scan_in\[$chain\]"]]
 }
 
 # Ring chain 8
-restitch 8 ring_clk [chain_ends [order_strip [dict get $units ring_clk]] [mean_of [dict get $units ring_clk]]]
+restitch 8 ring_clk [chain_ends [order_strip [dict get $units ring_clk]] [mean_of [dict get $units ring_clk]] \
+  [$block findBTerm "scan_in\[8\]"]]
 close $report
 utl::report [format "Scan restitch: %d leaf-to-leaf steps, %d of them to a later leaf, %d across clock gates" \
   [dict get $crossings leaf] [dict get $crossings later] [dict get $crossings gate]]

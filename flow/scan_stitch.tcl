@@ -109,18 +109,71 @@ proc stitch {chain clock members} {
 # The chain's last flop drives scan_out. We end each chain on the reset flop nearest its end, so that
 # scan_out is known once reset has been held for a clock. An enable that wins over the reset (Yosys's
 # $_SDFFCE_) does not count, and the flop must sit on the free clock, since a gate may stay shut in reset.
+proc reset_unit {unit} {
+  set group [lindex $unit 2]
+  if {[llength $group] != 1} {
+    return 0
+  }
+  set flop [lindex $group 0]
+  set name [$flop getName]
+  set free [expr {[llength [[[$flop findITerm CLK] getNet] getBTerms]] > 0}]
+  return [expr {$free && ([string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name])}]
+}
+
 proc end_on_reset {members} {
   for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-    set group [lindex $members $index 2]
-    if {[llength $group] != 1} continue
-    set flop [lindex $group 0]
-    set name [$flop getName]
-    set free [expr {[llength [[[$flop findITerm CLK] getNet] getBTerms]] > 0}]
-    if {$free && ([string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name])} {
+    if {[reset_unit [lindex $members $index]]} {
       return [concat [lreplace $members $index $index] [list [lindex $members $index]]]
     }
   }
   utl::error FLW 922 "Scan stitch: no flop with a synchronous reset to end a chain on"
+}
+
+# A strip with no reset flop to end on takes the one nearest its west or east end from the other strips.
+proc lend_reset {strips} {
+  for {set chain 0} {$chain < [llength $strips]} {incr chain} {
+    set strip [lindex $strips $chain]
+    set found 0
+    foreach unit $strip {
+      if {[reset_unit $unit]} {
+        set found 1
+        break
+      }
+    }
+    if {$found} continue
+    set west [lindex [lsort -integer -index 0 $strip] 0 0]
+    set east [lindex [lsort -integer -index 0 $strip] end 0]
+    set best ""
+    set best_distance 1e30
+    for {set other 0} {$other < [llength $strips]} {incr other} {
+      if {$other == $chain} continue
+      set members [lindex $strips $other]
+      set resets 0
+      foreach unit $members {
+        incr resets [reset_unit $unit]
+      }
+      if {$resets < 2} continue
+      for {set index 0} {$index < [llength $members]} {incr index} {
+        set unit [lindex $members $index]
+        if {![reset_unit $unit]} continue
+        set x [lindex $unit 0]
+        set distance [expr {$x < $west ? $west - $x : ($x > $east ? $x - $east : 0)}]
+        if {$distance < $best_distance} {
+          set best [list $other $index]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 923 "Scan stitch: no flop with a synchronous reset for chain $chain"
+    }
+    lassign $best other index
+    set unit [lindex $strips $other $index]
+    lset strips $other [lreplace [lindex $strips $other] $index $index]
+    lset strips $chain [concat $strip [list $unit]]
+    utl::report "Scan stitch: chain $chain takes [[lindex $unit 2 0] getName] from chain $other to end on"
+  }
+  return $strips
 }
 
 proc by_x {a b} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
@@ -131,8 +184,13 @@ set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 # Core chains 0 to 7
 set core_units [lsort -command by_x [dict get $units clk]]
 set count [llength $core_units]
+set strips {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set strip [lrange $core_units [expr {$chain * $count / 8}] [expr {($chain + 1) * $count / 8 - 1}]]
+  lappend strips [lrange $core_units [expr {$chain * $count / 8}] [expr {($chain + 1) * $count / 8 - 1}]]
+}
+set strips [lend_reset $strips]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set strip [lindex $strips $chain]
   set half [expr {[llength $strip] / 2}]
   set up [lsort -command by_y [lrange $strip 0 [expr {$half - 1}]]]
   set down [lreverse [lsort -command by_y [lrange $strip $half end]]]
