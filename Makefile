@@ -174,7 +174,16 @@ mutant97:
 mutant97-selftest:
 	formal/mutant97/prove selftest
 
-bench:
+# The testbench, locked as released with release 1.2, reads its cases from build/eco/src/tests/cases, the
+# folder where release 1.2's patched copy of the tree stood, so the cases are copied there first.
+BENCH_CASES = build/eco/src/tests/cases
+.PHONY: bench-cases
+bench-cases:
+	rm -rf $(BENCH_CASES)
+	mkdir -p $(dir $(BENCH_CASES))
+	cp -r tests/cases $(BENCH_CASES)
+
+bench: bench-cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # Full sign-off from a clean build
@@ -189,6 +198,7 @@ signoff:
 	$(MAKE) eco
 	$(MAKE) views
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || echo "one of $(SIGNOFF_SCRIPTS) failed" >> build/verdicts/scripts
+	$(MAKE) bench-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || echo "SIGNOFF not passed" >> build/verdicts/signoff
 	cat build/verdicts/* 2> /dev/null; test -z "$$(cat build/verdicts/* 2> /dev/null)"
 

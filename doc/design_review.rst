@@ -1,7 +1,7 @@
 Pamplonita-INT design review
 ============================
 
-The plan was reviewed before design work by engineers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second review of the plan and requirements added cases R1 to R4. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it.
+The plan was reviewed before design work, with only the requirements and the plan in hand. The review worked concrete cases through it and reported only faults it could show. A second review of the plan and requirements added cases R1 to R4. The table keeps each failing case, its severity, the fix now in the specification and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ The plan was reviewed before design work by engineers who had no part in it and 
 Release 1.2
 -----------
 
-The plan for the migration counts (specification, Release 1.2) was reviewed before layout work in the same way. E1 to E5 were found in the plan as first written, and E6 onward by a reviewer who was given only the interface document's new text and the ECO's plan.
+The plan for the migration counts (specification, Migration counts) was reviewed before layout work in the same way. E1 to E5 were found in the plan as first written, and E6 onward by a further review that was given only the interface document's new text and the ECO's plan.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,83 @@ The plan for the migration counts (specification, Release 1.2) was reviewed befo
      - serious
      - run ``counts``: migration-heavy runs at k = 1, 2, 4 and 8, timed fetches and clears on counted edges, ring and core resets, and the wrap over 128 load and unload pairs; every other run checks the counts and the identity after each activity
      - bench run ``counts``
+
+Release 1.3
+-----------
+
+Release 1.3 lays the block out again with a field of spare cells for metal-only changes (specification, ECO provision). The plan of this release was reviewed once before it was filed, and that review gave F1 to F5. A further review, given only the specification's ECO provision section and the flow plan, tried to break it and gave F6 onward. Where nothing was changed, the Fix column says so and why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - a field kept out of the migration band leaves about 60 port registers beside ``u_state_odd`` 43 to 44 um from a cluster
+     - medium
+     - three small clusters in the band
+     - the largest distance by region in the spare-field report (``make check-spare``)
+   * - F2
+     - a metal-only change cannot swap a cell, and the flow's only repair on a routed block is a swap, so a hold miss after the change has no repair
+     - high
+     - hold-delay cells in every cluster, hold headroom above +6 ps where it costs nothing, and the next change keeps the clock wiring as it is
+     - the spare-field report by master; the next release's metal-only ECO
+   * - F3
+     - a margin class sized for +6 ps leaves a ``scan_in`` path under the +8 ps target, with only a clock swap left to mend it
+     - high
+     - the ``scan_in`` class gets a margin from the measured gap, and the ECO holds those paths to +8 ps with data cells alone
+     - the correlation on the nine paths (runs, scan-input correlation); sign-off hold at FF per ``scan_in`` port, in both modes
+   * - F4
+     - the area bound left about 15 um2 for a new placement
+     - medium
+     - the field is capped at 60 um2 and gets no leaf buffers of its own
+     - the trial tree's area by group (runs, release 1.3 trial); sign-off ``power``
+   * - F5
+     - the mix named cells that the kit lacks or the flow bars
+     - medium
+     - the script names each master and stops on a missing or barred one
+     - the insertion log; the spare-field report by master
+   * - F6
+     - the field cannot carry a change the size of release 1.2's counts near ``regs`` (32 flops and 194 gates, where the field had 9 flops and 65 gates within 35 um), and it had no logic-1 source
+     - high
+     - the control clusters were made denser (3 flops, and more NOR2, XOR2 and AO22 in each), and every cluster got a ``TIEHIx1``. What is still missing for such a change is set out in runs, paper mapping.
+     - the spare-field report by master; runs, paper mapping
+   * - F7
+     - flow repairs could rewrite unprotected parts of the field: the tie cells and tie nets (``repair_tie_fanout``, ``repair_design``) and the spare flops (an ECO hold swap to RVT)
+     - high
+     - the tie cells and tie nets carry ``dont_touch`` from insertion, and the timing ECO skips every spare cell. The spare flops stay free of ``dont_touch`` for the clock tree builder.
+     - ``make check-spare`` on the final layout (masters, ties, sites)
+   * - F8
+     - the tree may give the spare flops a leaf of their own, or hang SRAM clock pins on a spare flop's leaf
+     - high
+     - it happened: the first trial tree hung three spare flops on leaves 22 to 41 um away, since the strip south of the kick channel holds almost only gated registers. Each spare flop now moves to the nearest ungated leaf that clocks functional flops once the tree is built, and the two southern clusters stand where ungated registers are (specification, ECO provision). The last trial tree gave every spare flop a leaf within 16.2 um.
+     - ``make check-spare`` on the final layout (leaf within 20 um, ungated, no SRAM pin, functional flops on the same leaf); the trial clock trees (runs, run 25)
+   * - F9
+     - the provision is never tried by routing a metal-only change, nothing reserves room for its wires, and the recipe needs a mapping limited to the spare mix
+     - medium
+     - not changed in this release. The next release's metal-only ECO is the trial, and the specification's ECO provision section names the mapping step.
+     - the next release's metal-only ECO
+   * - F10
+     - ``HB1xp67`` matches the platform's ``*xp*`` pattern of cells not to use
+     - medium
+     - none needed, since the flow's own list (Makefile) replaces the platform's and leaves the HB cells free, and the check reads that list. The specification says so.
+     - ``make check-spare`` (masters against the flow's list)
+   * - F11
+     - the control square's anchor could fall outside the core if the ports were on different edges
+     - low
+     - none needed, since the clock and ring ports are all on the north edge and the square's y is the middle of the strip north of the state SRAMs, so it stays inside. The insertion also stops if a cluster does not fit within 8 um of its centre.
+     - the insertion's stop; ``make check-spare`` (sites)
+   * - F12
+     - rule 4 overstates coverage for ``ring_clk`` and gated registers, and a straight line understates wire length near macros
+     - medium
+     - the specification now says so, with a ``ring_clk`` change out of scope and a recirculating multiplexer for a gated register. The rule itself is unchanged (a straight line, over all functional flops), and the text states its limits instead.
+     - specification, ECO provision
+   * - F13
+     - rule 1 did not say how flop pins are treated, the share had no stated denominator and a gate was not defined, and the plan file is written by the same build whose layout the check reads
+     - low
+     - the rules were reworded. The plan is written at the floorplan stage, before placement, the tree, the repairs and the ECO, so a later move is caught, and the self-test shows a moved cell failing.
+     - ``make check-spare-selftest`` in CI

@@ -90,6 +90,30 @@ Migration is released after each B. ``migrate_out`` scans the leave bitmap in gr
 
 The link protocol, slot allocation and the pipeline that reads and writes the bitmaps were model-checked in Murphi before their RTL was written (``make model``). What the models found is folded into the interface document, and each counterexample is a testbench run.
 
+Migration counts
+----------------
+
+``regs`` keeps two counts of migration, ``LEAVE_COUNT`` and ``ARRIVE_COUNT`` (interface document, Migration counts). Each is a 16-bit register that adds its event in every cycle and wraps. A write that is accepted at its address loads the event of that cycle instead, as for ``STRAY_COUNT``, so an event on the edge of a clear is kept. The addresses 0x0E and 0x0F lie in the range whose writes are dropped while the block is busy or clearing, and the counts move only while it is busy, so a clear never meets an event in practice.
+
+The events come straight from registers that already exist, so the counts need no pipeline stage of their own. The top level forms them (``leave_flit`` and ``arrival_write``) and passes them to ``regs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Event
+     - Registers tapped
+   * - ``LEAVE_COUNT``
+     - ``mig_out_valid`` and not bit 200 of ``mig_out_data``
+     - the two output port registers in ``migrate_out``
+   * - ``ARRIVE_COUNT``
+     - either bank's state write by ``migrate_in``
+     - ``migrate_in``'s two ``state_ce`` registers
+
+The read multiplexer of ``regs`` selects the counts at 0x0E and 0x0F as it does any other register, and a fetch loads its output into the 16 read data registers (``access_read_data``). A fetch on the edge of an event therefore returns the count before that event. Synthesised, the RTL has 32 registers more than release 1.1's netlist, the two counts.
+
+Release 1.2 made this change as a functional ECO on release 1.1's final layout, with the RTL, testbench and model changes kept as patches, so that release 1.1's placement, clock tree and routing stayed as signed off. Release 1.3 builds the counts from the RTL with the rest of the block (see RTL freeze).
+
 Memories
 --------
 
@@ -148,7 +172,7 @@ The tool builds one tree for each clock net: ``clk``, ``ring_clk`` and the outpu
 
 Every pin of both trees, buffers and gates included, is held to a transition of 120 ps in both modes by ``set_max_transition -clock_path``. That is twice sign-off's 60 ps at register clock pins. A slower edge comes from a long wire into a leaf buffer, and such a wire delays its leaf by the same time at both corners while the cells are about 40% faster at FF, so the leaf's registers are late against the mean at one corner and early at the other. With the tool's default leaf clusters of 50 um, run 07 had leaf buffers up to 80 um from their driver, 213 ps edges at SS and 67 ps of wire ahead of one leaf. Its port registers on that leaf needed about 85 ps of hold delay at FF, which cost the migration inputs their setup at SS. The tree is now built with leaf clusters of at most 20 um and a buffer every 40 um, and each leaf buffer is a ``BUFx6f``, which drives a 20 um cluster of up to 30 clock pins within the edge at half the input capacitance and internal energy of the ``BUFx12f`` that the builder picks by itself (runs, run 17). With 30 um clusters, one leaf net of run 14 was routed partly on M2 and gave three register clock pins 71.9 ps at TT, against sign-off's 60 ps. The builder can still leave a branch buffer more than 100 um from some of its leaf buffers (159 ps at SS in run 08), so each group of leaf buffers more than 40 um from its driver gets a buffer of its own at its centre, and a register left on a branch net is moved to the nearest leaf net on the mean. ``make check-physical`` reads the transition at every pin of the tree at each corner and mode, and fails above the limit.
 
-Sign-off holds every port register to 5% of the period (47.05 ps) from the mean arrival, and the tree is built to keep them within 40 ps. The first and last flop of each scan chain count as port registers, so each chain starts and ends on the flops nearest the mean. In run 20 the worst port register was 28.3 ps from the mean at SS on the routed block. The timing ECO still swaps the threshold voltage of the leaf clock buffer of any port register more than 40 ps off the mean, and of its parent where that is not enough, but in run 20 it had none to swap. In release 1.0 the gated branches landed 30 to 50 ps after the ungated registers, and the ECO swapped 12 buffers to bring the worst port register from 52.8 to 38.5 ps.
+Sign-off holds every port register to 5% of the period (47.05 ps) from the mean arrival, and the tree is built to keep them within 40 ps at SS. Nothing after the tree corrects them, because the timing ECO swaps no clock cell (see Hold margins). The first and last flop of each scan chain count as port registers. A chain ends on the reset flop nearest the mean, and it starts on the flop nearest its ``scan_in`` port among those within 10 ps of the mean (on the flop nearest the mean if none is), so that the net from the port stays short. In release 1.0 the gated branches landed 30 to 50 ps after the ungated registers, and the ECO of that time swapped 12 clock buffers to bring the worst port register from 52.8 to 38.5 ps. With the tap buffers of release 1.1 the tree met 40 ps by itself, and in run 20 the worst port register was 28.3 ps from the mean at SS with no swap.
 
 Timing budgets
 --------------
@@ -174,30 +198,35 @@ Every port on these interfaces meets a register next to its pin, so the inside b
 Hold margins
 ~~~~~~~~~~~~
 
-Hold is repaired after the clock tree and again after global route, and each stage first reads the SDC again, so that the port delays count from the register nearest the mean under that stage's own estimate. Each repair runs three passes with a margin for each class of path (``flow/hold_repair.tcl``), the largest first, with the classes of smaller margin held out of the earlier passes. A margin is the amount by which the flow's hold slack at global route exceeded sign-off's on the routed block for 99% of the class's endpoints in run 11 (runs, timing correlation), plus about 6 ps that the ECO's hold target asks for.
+Hold is repaired after the clock tree and again after global route, and each stage first reads the SDC again, so that the port delays count from the register nearest the mean under that stage's own estimate. Each repair runs four passes with a margin for each class of path (``flow/hold_repair.tcl``). Register and SRAM inputs come first, with the port and scan data inputs held out. The paths from the ``scan_in`` ports to the chains' first SI pins follow in a pass of their own, with every other endpoint held out, since their margin may be the largest. Port inputs come next and the other scan data inputs last. For the register, port and scan classes a margin is the amount by which the flow's hold slack at global route exceeded sign-off's on the routed block for 99% of the class's endpoints in run 11 (runs, timing correlation), plus about 6 ps that the ECO's hold target asks for. The ``scan_in`` class has only nine paths, and its margin is 8 ps plus the largest gap between the flow's hold at global route and sign-off's on them in a trial route (runs, scan-input correlation).
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Gap at global route, 99% (run 11)
+     - Gap at global route
      - Margin
    * - register to register and SRAM inputs
-     - 11.9 ps and 6.6 ps
+     - 11.9 ps and 6.6 ps (99%, run 11)
      - 15 ps
+   * - ``scan_in`` ports to the chains' first SI pins
+     - 11.6 ps, the largest of the nine (run 25's trial route, runs, scan-input correlation)
+     - 20 ps
    * - port inputs
-     - 5.1 ps, with the stage's own reference register
+     - 5.1 ps, with the stage's own reference register (99%, run 11)
      - 11 ps
    * - scan data inputs
-     - 3.7 ps within one clock leaf, 9.2 ps between leaves
+     - 3.7 ps within one clock leaf, 9.2 ps between leaves (99%, run 11)
      - 10 ps
 
-Register paths keep 15 ps instead of 18 ps, so the tail of that class is left to the ECO, which mends sign-off's own timing at FF to +6.5 ps by threshold-voltage swaps: RVT cells on the data path, and where none is left, an SLVT leaf buffer for the capturing flop. The scan data inputs fed from a ``scan_in`` port fall outside the correlation's classes. A chain's first flop is the one nearest the mean clock arrival, not the one nearest its port, so its input buffer drives a long net, and in run 18 global route gave that path at FF 20.1 ps of hold slack where sign-off read 1.4 ps on the routed block, 19.4 ps of it from the estimate of the buffer and its net. The ECO's swaps brought it to +8.2 ps.
+Register paths keep 15 ps instead of 18 ps, so the tail of that class is left to the timing ECO (``flow/eco.tcl``). The ECO times the routed block as sign-off does and swaps the threshold voltage of data cells only, to SLVT for setup at SS and to RVT for hold at FF in both modes. Hold is mended to +6.5 ps, and to +8 ps on the paths from the ``scan_in`` ports. The ECO collects the clock network from the ``clk`` and ``ring_clk`` ports through buffers, inverters and clock gates, and it never swaps or resizes a cell of it, nor a spare cell (see ECO provision).
+
+The ``scan_in`` paths became a class of their own after run 18. A chain's first flop was then the one nearest the mean clock arrival rather than the one nearest its port, so its input buffer could drive a long net. Global route gave the path from ``scan_in[3]`` at FF 20.1 ps of hold slack where sign-off read 1.4 ps on the routed block, 19.4 ps of it from the estimate of the buffer and its net, and the repair stages added no buffer. Release 1.1's ECO then brought the path to +8.2 ps only by swapping the capturing flop's leaf clock buffer to SLVT. We now start each chain near its port (see Clock tree), repair the nine paths to a margin measured on them, and hold them to +8 ps with data cells alone, so that no clock cell has to change.
 
 Floorplan
 ---------
 
-A first estimate put the standard cells at about 6,150 um2 (scan flops at 0.36 um2, logic at about 0.08) and the macros at 7,834 um2, so that at the starting utilisation of 56% the core was about 25,000 um2, or about 180 x 139 um at 1.3:1. The floorplan script derives the outline from the synthesized netlist instead, counting the cells, the growth from the scan swap and the macros. With one lane that is 5,715 um2 of cells, 529 um2 of scan growth and 7,833 um2 of macros, so the core is 181.1 x 138.8 um (25,128 um2) and the die 183.2 x 140.9 um. Runs 01 to 04 were made with an earlier outline that also counted 424 um2 of planned hold buffers (core 183.9 x 140.9 um), which left the floorplan at 54.4%.
+A first estimate put the standard cells at about 6,150 um2 (scan flops at 0.36 um2, logic at about 0.08) and the macros at 7,834 um2, so that at the starting utilisation of 56% the core was about 25,000 um2, or about 180 x 139 um at 1.3:1. Up to release 1.2 the floorplan script derived the outline from the synthesized netlist at 56%, and from run 05 on it gave a die of 183.924 x 141.480 um. Release 1.3 fixes those figures in the flow configuration. The die runs from (0, 0) to (183.924, 141.48) and the core from (1.08, 1.08) to (182.844, 140.4), so that the macros and pins, which are placed from the core, stay where release 1.2 had them. The core is then 181.764 x 139.32 um (25,323.4 um2). At the end of the floorplan stage the standard cells, taps aside, take 6,366.9 um2 and the macros 7,833.2 um2, a starting utilisation of 56.07%, and the spare-cell field (see ECO provision) brings it to 56.27%. The LEF's pins must stay exactly as release 1.2's, and ``make check-views`` compares them with release 1.2's LEF.
 
 From west to east the core holds these bands.
 
@@ -229,6 +258,88 @@ Both state SRAMs are centred vertically, leaving bands of about 27 um above and 
      - 19
 
 Signals route on M1 to M7. The power grid uses the M1 and M2 rails, M5 and M6 straps over the logic and the macros, M7 at twice the stock density, and M8 and M9 straps, 2 um wide at a 6 um pitch, that are the block's supply pins. The bump map assumed for the IR-drop analysis is given in the integration notes (Power). The clock enters at the north centre. The SRAM clock pins hang on the register tree rather than a separate macro tree.
+
+ECO provision
+-------------
+
+The block carries a field of spare cells, so that a later change of logic can be made in the metal layers alone. Such a change connects spare cells with new wires and leaves every placed cell, the clock tree and the scan order as they are. The field is laid out with the block. ``flow/spare_field.tcl`` places it at the end of the floorplan stage, before global placement, and fixes every spare cell, so that the placer, the clock tree and the repairs work around it.
+
+Clusters
+~~~~~~~~
+
+The field is 21 clusters on a coarse grid over the standard-cell area. Their positions follow from the macros and ports of the floorplan, which the script queries, and it writes each cell's site to a plan (``spare_field.txt``) beside the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+   * - stream band
+     - four at the quarter points of the logic between the accumulator rows, and one in the ingress strip beside each row
+   * - north of the state SRAMs
+     - four control clusters at the corners of a 16 by 12 um rectangle where ``regs`` and the sequencer are placed, one at the west end and one above ``u_state_odd``
+   * - kick channel
+     - one at its south end, 6 um east of the centre line, and two on the centre line at one half and six sevenths of the SRAMs' height
+   * - south of the state SRAMs
+     - one at the west end in the bottom rows, one at the west edge of ``u_state_odd`` and one below the migration band
+   * - migration band
+     - three small clusters beside ``u_state_odd``, near its north and south ends and at its middle
+
+The strip south of the kick channel holds only the lanes' gated registers, 270 of the 278 flops there in the trial, so a spare flop in it would find no ungated leaf within 20 um (runs, run 25). Its cluster therefore stands at the kick channel's south end, where the channel's ungated registers begin, and the west one in the bottom rows beside the ungated class pipeline of the south pair channel. The west side of the control rectangle stands at the mean x of the clock, reset and ring ports, which are all on the north edge, and its middle at the middle of the strip north of the state SRAMs, so it lies inside the core. The script stops if a cluster does not fit within 8 um of its centre. No cluster stands in an accumulator pair channel, the 9 um channel between the two register files of a pair, because those channels hold the class pipeline and the hold buffers of the register files' pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Clusters
+     - Cells per cluster
+     - Masters
+   * - control
+     - 4
+     - 28
+     - 3 ``SDFHx1``, 3 ``NAND2x1``, 4 ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, 2 ``XOR2x1``, ``XNOR2x1``, 3 ``INVx1``, 2 ``BUFx2``, 2 ``AO22x1``, ``FAx1``, 3 ``HB1xp67``, ``TIEHIx1`` and ``TIELOx1``
+   * - grid
+     - 14
+     - 21
+     - ``SDFHx1``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``, 3 ``INVx1``, 2 ``BUFx2``, ``AO22x1``, ``FAx1``, 3 ``HB1xp67``, ``TIEHIx1`` and ``TIELOx1``
+   * - band
+     - 3
+     - 14
+     - ``SDFHx1``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``INVx1``, ``BUFx2``, ``AO22x1``, ``MAJx2``, 2 ``HB1xp67``, ``TIEHIx1`` and ``TIELOx1``
+
+The mix follows release 1.2's patch, which used flops, NOR2, XOR2 and a few AND, OR and NAND gates. The control clusters are denser, since a change of the register map lands near ``regs``. ``AO22x1`` stands in for a two-input multiplexer, which the kit lacks, and ``FAx1`` and ``MAJx2`` give a carry. ``TIEHIx1`` is a spare logic 1, with its output open. The ``HB1xp67`` delay cells are there because a metal-only change cannot swap a cell to mend hold. The gates are LVT, the design's first threshold voltage, and the delay cells RVT. In all the field has 448 cells, 29 of them flops, and 48.89 um2 of cell area, and it raises the starting utilisation from 56.07% to 56.27%.
+
+Rules
+~~~~~
+
+The script connects each spare flop's CLK to the ``clk`` net and its SE to the chains' buffered scan enable, and the scan stitching puts it in a ``clk`` chain like any other flop. The tree builder clusters sinks by place and count, and in the trial it hung three spare flops on leaves 22 to 41 um away, so once the tree is built each spare flop moves to the nearest leaf buffer of the ungated register tree that also clocks functional flops. The field must meet these rules on the final layout, and ``make check-spare`` (``scripts/spare_field_check``, part of ``make signoff``) checks them there.
+
+1. Every input of a spare gate, and the D of every spare flop, is tied low by its cluster's own ``TIELOx1``, and no spare gate's output drives a net. A flop's CLK, SE and SI are its clock and scan connections and are not tied.
+2. A spare flop is the design's own scan flop (``SDFHx1`` in LVT) and is stitched into one of the chains 0 to 7. Chain 8, which shifts on ``ring_clk``, never takes a spare flop.
+3. A spare flop is clocked by a leaf buffer within 20 um whose path up to the ``clk`` port runs through buffers and inverters alone, and whose net also clocks at least one functional flop and no SRAM clock pin. A spare flop therefore never hangs on a gated leaf, an SRAM's clock buffer or ``ring_clk``. The field adds no leaf buffer of its own.
+4. Every functional flop lies within 35 um, in a straight line, of the centre of a cluster that has a spare flop with D tied low and at least eight spare gates. Every spare cell other than a flop and the ``TIELOx1`` counts as a gate here, the buffers, delay cells and ``TIEHIx1`` included.
+5. Each master is in the kit's LEF and off the flow's list of cells not to use (``DONT_USE_CELLS``, given in the Makefile). The scan flop is the exception, because that list bars ``SDF*`` only to keep synthesis and repair off scan flops, which the scan swap puts in. The spare flop must be the master of most functional flops.
+6. The field takes at most 60 um2 of cell area and 0.5% to 1.5% of the standard cells, counted without tap and fill cells.
+7. Each cell stands, fixed, on the site that the plan gives it.
+
+The script writes the plan at the floorplan stage, before placement, the clock tree, the repairs and the ECO, so a cell that any of them moves later fails rule 7. ``make check-spare-selftest`` runs in CI on the placed block, and the check must fail there on a deleted cluster and on a cell moved by three sites. The check's report gives the field by master and by cluster, and for each region the largest distance from a functional flop to a usable cluster.
+
+The platform's own list bars every ``*xp*`` cell, ``HB1xp67`` among them. The flow's list replaces it and names the ``xp`` logic cells that it bars by family, which leaves the HB delay cells free, and the check reads the flow's list. The script stops if a master is missing from the LEF or on that list, or if the field is over 60 um2.
+
+The gates, the tie cells and the tie nets carry ``dont_touch`` from insertion, so that no repair of the flow resizes, removes or reconnects them (``repair_tie_fanout`` and ``repair_design`` among them). The spare flops do not, since the clock tree builder stops on a ``dont_touch`` sink. The timing ECO skips every spare cell by name, so a spare flop keeps the design's master.
+
+Rule 4 counts every functional flop and measures a straight line, and both make the field look nearer than it is. The ``ring_clk`` registers have no spare flop on their clock, so a change in the ``ring_clk`` domain is out of scope for a metal-only change. A register behind a clock gate can be served only through a recirculating multiplexer (see Using the field). Near a macro a wire is longer than the straight line, since a flop in a pair channel is reached through the channel's mouth and logic beside a state SRAM goes round it.
+
+Using the field
+~~~~~~~~~~~~~~~
+
+A metal-only change starts from the new RTL, synthesised and compared with the block's netlist, so that the changed logic is known gate by gate. That logic is then mapped onto the masters of the field alone. The field has no AND or OR gates and no three-input NAND or NOR, so each of those is built from NAND2, NOR2 and INV spares, with ``AO22x1`` for a multiplexer and ``FAx1`` or ``MAJx2`` for a carry (runs, paper mapping). Each mapped gate takes a spare of its master in the nearest cluster, and each new register a spare flop. Note that ``SDFHx1`` gives only QN, so the logic in front of a spare flop or after it takes the inversion. A used spare input is disconnected from the tie net and connected to its new net, and a logic 1 comes from the cluster's ``TIEHIx1``. A spare flop keeps its clock, scan enable and scan connections, so that the tree and the scan order stay as they are. Its D is reconnected, and its QN gets the new loads beside the next flop's SI.
+
+Spare flops sit on ungated leaves. A new register that belongs behind a clock gate is therefore made with a recirculating multiplexer in front of a spare flop: an ``AO22x1`` selects between the new data and the flop's own value, which an ``INVx1`` on QN gives back, with the gate's enable and its complement as the selects.
+
+The new wires are routed incrementally on the final layout. The touched nets lose their wires and the router routes them again, with every cell where it stands. Sign-off then judges the result against the new RTL, with the ports, pins, outline, placement and clock tree of this layout held frozen.
+
+A path that misses hold takes ``HB1xp67`` cells from the cluster in series, since no cell can be swapped. Setup has no such remedy, so the new logic must stay within the clusters nearest its registers. A change that needs a new clock gate, an SRAM port or more cells near one spot than the nearby clusters hold cannot be made in metal alone. Release 1.2's counts, at 32 flops and 194 gates near ``regs``, are such a change (runs, paper mapping).
 
 Power
 -----
@@ -270,7 +381,7 @@ The first synthesis (runs/, run 01) gave 57,673 cells with two lanes and 44,536 
 Verification
 ------------
 
-The reference model (``model/pamplonita_model.py``) is written from the interface document and is bit-exact at the level of transactions: accumulator sums, states after each pass, positions of each step, migration and the final state read back by ``UNLOAD``. The self-checking testbench drives both force streams from a model of the force pipelines, whose forces are a fixed function of the positions it receives, so any wrong position corrupts every later result. Its runs are listed below, and the design review table (Pamplonita-INT design review) names the run that covers each finding.
+The reference model (``model/pamplonita_model.py``) is written from the interface document and is bit-exact at the level of transactions: accumulator sums, states after each pass, positions of each step, migration, the migration counts and the final state read back by ``UNLOAD``. The self-checking testbench drives both force streams from a model of the force pipelines, whose forces are a fixed function of the positions it receives, so any wrong position corrupts every later result. It has 12 runs, listed below (``reset_random`` runs with two seeds), and the design review table (Pamplonita-INT design review) names the run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -297,8 +408,10 @@ The reference model (``model/pamplonita_model.py``) is written from the interfac
      - a marker packet to the first slot of a pass, packets offered while ``tready`` is low and between runs, ``STRAY_COUNT`` saturation and clear, an N = 0 run
    * - ``ring``
      - enumeration, frames for other nodes, not-ready answers and retries, back-to-back writes, dropped configuration writes during a run, a ring reset in mid-access
+   * - ``counts``
+     - 240 atoms with heavy migration, up to 90 arrivals and at least 40 leavers at each boundary, in runs at k = 1, 2, 4 and 8, with the counts cleared while idle and writes to them dropped during a run; timed fetches and dropped clears of ``LEAVE_COUNT`` through unloads of a full cell, and of ``ARRIVE_COUNT`` against single arrivals in a seven-boundary run; a ring reset alone in an unload and while idle, which must leave the counts alone; core resets in an unload and in a load, with a read in the first ring cycle after (not ready) and the next load and unload counted from zero; 128 loads and unloads of a full cell, through 0xFFFF to zero. Fails unless a fetch of each count met a counted event on its edge and another came on the edge after one, and a dropped clear met one. The scripted cases of the other runs also check both counts, and ``ATOM_COUNT`` against them, after each load, run and unload.
 
-The runs take about 5 s of simulation together. With no mutant on, every run passes on the RTL and on the synthesized netlist (``signoff`` gatesim on ``1_2_yosys.v``).
+With no mutant on, every run passes on the RTL and on the synthesized netlist (``signoff`` gatesim on ``1_2_yosys.v``).
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -310,45 +423,4 @@ RTL freeze
 
 The RTL is frozen as it stood for run 05, the first ``make signoff`` from a clean checkout (runs/, run 05). From then on, a change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, and the change and its reason are recorded in runs/. The outline is fixed with it at 183.924 x 141.480 um, and two goals of the sign-off configuration hold it there. The flow, the constraints and the placement inside the outline may still change, and ``make signoff`` rebuilds the block from them.
 
-Release 1.2: migration counts
------------------------------
-
-Release 1.2 adds ``LEAVE_COUNT`` and ``ARRIVE_COUNT`` (interface document, Migration counts) to ``regs``. It is made as a functional ECO on release 1.1's final layout, so that the signed-off placement, clock tree and routing stay as they are. Release 1.1's RTL, testbench and flow scripts are left unchanged, and ``make`` still rebuilds release 1.1's layout from them. The RTL, testbench and model changes are patches in ``eco/``, which ``make eco-sources`` applies to a copy under ``build/eco/src``.
-
-Logic
-~~~~~
-
-Each count is a 16-bit register that adds its event and wraps. A write that reaches it loads the event of that cycle, as ``STRAY_COUNT`` does. The events come straight from registers that already exist, so the counts need no pipeline stage of their own:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Count
-     - Event
-     - Registers tapped
-   * - ``LEAVE_COUNT``
-     - ``mig_out_valid`` and not bit 200 of ``mig_out_data``
-     - the two output port registers in ``migrate_out``
-   * - ``ARRIVE_COUNT``
-     - either bank's state write by ``migrate_in``
-     - ``migrate_in``'s two ``state_ce`` registers
-
-Release 1.1's read multiplexer gives zero at 0x0E and 0x0F. The patch therefore leaves it alone and ORs the selected count into the input of each of the 16 read data registers when a fetch addresses 0x0E or 0x0F. The write decode is rebuilt from the handshake's registers (request, acknowledge and ring-in-reset synchronisers), the ring node's held address and direction, and the sequencer's ``activity`` and ``state``, whose sweep states give ``clearing``. The resynthesised RTL has exactly 32 registers more than release 1.1's netlist, the two counts.
-
-Gate-level patch
-~~~~~~~~~~~~~~~~
-
-``flow/eco_counters.tcl`` builds the patch cell by cell on release 1.1's final database: 32 scan flops (``SDFHx1``), 194 gates and one clock buffer, 227 cells in all. A carry into bit i of a count is the event NOR a running OR of the complements of the lower bits, since each flop gives only its complement. No start cell is removed, resized or moved. Each cell starts next to the registers that it feeds or taps, the counters next to the read data registers, and the legaliser then moves it to the nearest free sites while every start cell is LOCKED. The script stops if a cell lands east of the west edge of ``u_state_odd``, where the migration buses cross the macro on M6 and run to the east edge.
-
-The counters' 32 flops hang on a leaf of their own. Adding them to an existing leaf would shift its latency and eat the margins of its sinks, and a gated leaf (a ``migrate_in`` entry's, for instance) gets an edge only when its unit is busy, so counts would be lost. The leaf buffer is tapped from an ungated upper ``clk`` net one level above the leaves. The script tries each upper net that feeds a leaf buffer within 40 um of the counters, with the new buffer beside the net's driver or beside one of the three leaf buffers of that net nearest the counters, and with three buffers (``BUFx4f`` and ``BUFx5`` in SLVT, ``BUFx6f`` in LVT), each legalised at its own width. With placement parasitics before and after, it takes the candidate that moves no existing clock sink by more than 1 ps at SS or FF and that lands the counters within the arrivals of their neighbours at both corners (the registers of ungated leaves within 20 um, the read data registers among them), nearest the middle of that range, with at most 60 ps at the counters' clock pins at SS. Without that last rule the second trial took a ``BUFx4f`` beside the driver of ``clknet_4_12__leaf_clk``, 30 um from the counters, and gave them 102.9 ps edges. It stops if no candidate qualifies, or if the chosen one moves a sink by more than 1 ps once placed. The flops are then legalised again around the chosen buffer, every other cell LOCKED, so that the leaf's wires stay short: placement parasitics give a leaf almost no wire delay, and in run 22, where the buffer stood at the west edge of the 10 um square that the flops had taken, the routed leaf reached 73.3 ps at SS and 61.9 ps at TT against 57.7 ps estimated, and failed sign-off's 60 ps. The script stops if the counters then fall outside their neighbours' arrivals at either corner. It reports the touched part of the tree, the counters' clock pin slew and the port registers against the mean arrival at SS before routing, and ``make counters-report`` gives the counters' clock pin slew on the extracted layout at SS and FF.
-
-A new pin on an upper net slows every leaf below it. On release 1.1's layout a ``BUFx6f`` beside the nearest net's driver moved that net's sinks by 1.26 ps at SS, and the smaller buffers moved them by 0.6 to 1.7 ps depending on where the legaliser put them, since the net's estimated tree changes shape with the new pin (runs, ECO trial).
-
-The flops join the ``clk`` scan chain step nearest to them between two flops of ungated leaves, in nearest-neighbour order, so the chain grows by 32 and keeps its output polarity. Chain 8, which shifts on ``ring_clk``, is never chosen.
-
-Routing and timing
-~~~~~~~~~~~~~~~~~~
-
-The fill is removed, global routing starts incrementally from the routed block, and the nets that the patch made or whose pins it changed lose their wires. Detailed routing then routes them, fill is placed again and the supplies are connected. Detailed routing keeps most other wires: in run 22 sign-off counted 381 rerouted nets, the patch's 227, about 40 that it taps or restitches and about 110 beside them, 23 of them clock nets and the clock trunks among them. ``make counters-report`` therefore compares every clock pin of release 1.1 and the paths from the tapped registers on the extracted layouts before and after. A timing round follows in three sessions, setup at SS and hold at FF in both modes, on a SPEF that a session of its own extracts with the flow's rules, since extraction drops the router's patches from the wires it reads and a session that extracts must not write the database (runs, run 22). It looks at every path through a patch cell's input and swaps the patch's own gates on a path a threshold voltage faster or slower where the path is within 20 ps (setup: release 1.2's 10 ps and the routed block's 10 ps repair margin) or 15 ps (hold: the correlation's register-path margin, which holds the 6 ps target) of failing. The round runs on any path inside that band, not only on a violation. A swap keeps the footprint, so no wire moves.
-
-The sign-off configuration ``signoff/pamplonita_counters.toml`` judges the result against the patched RTL, with ``[frozen]`` holding ports, pins, pin order, outline, placement and the clock tree of release 1.1's final database, and only the patch's own cells excepted.
+Release 1.3 took release 1.2's patched sources into ``rtl/``, ``tb/`` and ``model/``, byte for byte as release 1.2's ``make eco-sources`` wrote them, and the reason is recorded in runs/ (runs, run 25). ``make signoff`` builds release 1.3 alone. Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits (ab721a4, 3f2a914 and 1c70888).

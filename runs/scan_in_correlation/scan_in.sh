@@ -2,6 +2,7 @@
 # Hold at FF from the nine scan_in ports: the flow at global route against sign-off on the routed block
 # Usage: runs/scan_in_correlation/scan_in.sh BUILD_DIR OUT_DIR
 set -e
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 build=$1
 out=$2
 base=$build/flow/results/asap7/pamplonita/base
@@ -17,8 +18,9 @@ session() {
 
 session global_route ODB=$base/5_1_grt.odb SDC=$base/5_1_grt.sdc
 session global_route_both ODB=$base/5_1_grt.odb SDC=$base/5_1_grt.sdc CORNERS="slow fast"
-session signoff_func ODB=$base/6_final.odb SPEF=$routed/parasitics/FF.spef SDC=$routed/timing/func/FF/effective.sdc
-session signoff_shift ODB=$base/6_final.odb SPEF=$routed/parasitics/FF.spef SDC=$routed/timing/shift/FF/effective.sdc
+seq=$routed/liberty$FLOW_HOME/platforms/asap7/lib/NLDM
+session signoff_func ODB=$base/6_final.odb SPEF=$routed/parasitics/FF.spef SDC=$routed/timing/func/FF/effective.sdc SEQ_DIR=$seq
+session signoff_shift ODB=$base/6_final.odb SPEF=$routed/parasitics/FF.spef SDC=$routed/timing/shift/FF/effective.sdc SEQ_DIR=$seq
 
 # Gap: the flow's two-corner session at global route less sign-off's functional mode
 printf "chain\tglobal_route\tglobal_route_both\tsignoff_func\tsignoff_shift\tgap\n" > "$out/table.tsv"

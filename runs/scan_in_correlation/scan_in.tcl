@@ -6,6 +6,9 @@ set lib_dir $platform/lib/NLDM
 
 # Libraries as the flow reads them
 # CORNERS may name both corners, to time the fast one the way the flow's own two-corner sessions do.
+# SEQ_DIR may give sign-off's copies of the flop and clock gate views: OpenSTA passes no edge through a
+# clock gate whose enable is held at 1, so in shift mode the flow's views leave the gated registers untimed.
+set seq_dir [expr {[info exists ::env(SEQ_DIR)] ? $::env(SEQ_DIR) : $lib_dir}]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "fast"}]
 define_corners {*}$corners
 foreach name $corners {
@@ -14,7 +17,7 @@ foreach name $corners {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       read_liberty -corner $name $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$date.lib.gz
     }
-    read_liberty -corner $name $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+    read_liberty -corner $name $seq_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
   }
   read_liberty -corner $name $lib_dir/fakeram7_256x256.lib
   read_liberty -corner $name $lib_dir/fakeregfile_128x64.lib
