@@ -211,7 +211,7 @@ Hold is repaired after the clock tree and again after global route, and each sta
      - 15 ps
    * - ``scan_in`` ports to the chains' first SI pins
      - 11.6 ps, the largest of the nine (run 25's trial route, runs, scan-input correlation)
-     - 20 ps
+     - 25 ps
    * - port inputs
      - 5.1 ps, with the stage's own reference register (99%, run 11)
      - 11 ps

@@ -82,17 +82,18 @@ export CLOCK_WIRE_BUFFER = BUFx8_ASAP7_75t_L
 # sign-off's on run 11, by class, plus the ECO's hold target (runs, timing correlation). Registers and
 # SRAMs keep 15 ps. Port inputs need less once each stage picks its own reference register, and a scan step
 # between flops of one clock leaf shares its whole clock path. The paths from the scan_in ports to the chains'
-# first flops are a class of their own: the specification's 8 ps plus the largest gap between the flow's
-# hold at global route and sign-off's on those nine paths in a trial route, 11.6 ps on chain 6 in run 25
-# (runs, scan-input correlation), rounded up.
+# first flops are a class of their own, at 25 ps: the specification's 8 ps plus the largest gap between the
+# flow's hold at global route and sign-off's on those nine paths, 11.6 ps on chain 6 in run 25's trial route
+# (runs, scan-input correlation), needs 19.6 ps. A build at 20 ps left ten pins of one stream-band net up to
+# 3 ps over sign-off's 320 ps slew limit, which the swap-only ECO can't mend; the trial's 25 ps passed.
 export HOLD_SLACK_MARGIN = 15
 export PORT_HOLD_SLACK_MARGIN = 11
 export SCAN_HOLD_SLACK_MARGIN = 10
-export SCAN_IN_HOLD_SLACK_MARGIN = 20
+export SCAN_IN_HOLD_SLACK_MARGIN = 25
 export GRT_HOLD_SLACK_MARGIN = 15
 export GRT_PORT_HOLD_SLACK_MARGIN = 11
 export GRT_SCAN_HOLD_SLACK_MARGIN = 10
-export GRT_SCAN_IN_HOLD_SLACK_MARGIN = 20
+export GRT_SCAN_IN_HOLD_SLACK_MARGIN = 25
 export HOLD_PORT_INPUTS = fast_t* slow_t* pos_tready mig_in_* mig_out_credit ring_in_*
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 
