@@ -17,6 +17,7 @@ proc verdict {ok what} {
 # The specification's floorplan targets
 set spec_utilisation 56.0
 set spec_aspect 1.3
+set spec_die "0 0 183.924 141.48"
 set spec_top_signal_layer M7
 
 # Flow settings
@@ -42,8 +43,6 @@ set core [$block getCoreArea]
 proc um {value} { return [expr {$value / $::dbu}] }
 
 # Utilisation
-verdict [expr {[setting PAMPLONITA_UTILISATION] == $spec_utilisation}] \
-  "flow utilisation setting [setting PAMPLONITA_UTILISATION]% is the specification's $spec_utilisation%"
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
@@ -58,7 +57,7 @@ verdict [expr {abs($utilisation - $spec_utilisation) <= 4.0}] \
 # Outline
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {abs($aspect - $spec_aspect) <= 0.01 * $spec_aspect}] [format "die is %.3f x %.3f um, %.3f:1 wide" [um [$die dx]] [um [$die dy]] $aspect]
-verdict [expr {[setting PAMPLONITA_ASPECT] == $spec_aspect}] "flow aspect setting [setting PAMPLONITA_ASPECT] is $spec_aspect"
+verdict [expr {[setting DIE_AREA] eq $spec_die}] "flow die setting '[setting DIE_AREA]' is the fixed outline '$spec_die'"
 
 # Macros
 set north_row {}
