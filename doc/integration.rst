@@ -3,9 +3,9 @@ Pamplonita-INT integration notes
 
 The chip carries 24 copies of ``pamplonita``, one per home cell. Each copy is a flat hard macro of 183.924 x 141.480 um with its own clock trees and power grid. It takes two asynchronous clocks and two resets, faces the force pipelines on the west and the network interface on the east, and is fed from the bumps through its M9 straps. The port and register behaviour is specified in the interface document (Pamplonita-INT interface), and this note covers what the chip level and the neighbouring blocks must provide.
 
-Release 1.2 adds the read-only registers ``LEAVE_COUNT`` (0x0E) and ``ARRIVE_COUNT`` (0x0F), which let the host balance load between home cells and check that atoms are conserved across the node (interface document, Migration counts). They were added as a functional ECO on release 1.1's layout, so the outline, the pins and their order, the placement of every release 1.1 cell and the clock tree are release 1.1's (sign-off's ``frozen`` check of run 24). The views of release 1.2 are in ``views/release_1.2/``. Their LEF equals release 1.1's but for its header line, so a chip floorplan made for release 1.1 takes release 1.2 unchanged. The SDC and Liberty views differ slightly, because the ECO's routing moved clock arrivals by up to 4.4 ps at SS. In run 24 the ECO's layout gave +14.1 ps of setup at SS and +6.7 ps of hold at FF (release 1.1: +14.4 and +7.0 ps), the worst port register 27.8 ps from the mean at SS, 2.79% of IR drop and 102.14 mW at TT, and sign-off passed. The output paths of ``mig_out_valid`` and ``mig_out_data[200]`` carry the counters' taps and lost 80 and 120 ps of setup margin in the flow's timing at SS, with +130 and +70 ps left, so an integrator should read those two ports first.
+Release 1.3 is a new layout of release 1.2's function, the migration counts ``LEAVE_COUNT`` (0x0E) and ``ARRIVE_COUNT`` (0x0F) included (interface document, Migration counts). The outline and every pin are release 1.2's: the LEF has the same size, pins, directions, layers and pin shapes, and ``make check-views`` compares it with release 1.2's LEF (``views/release_1.2/pamplonita.lef``). A chip floorplan made for release 1.1 or 1.2 therefore takes release 1.3 in place of either with no other change. The SDC and Liberty views differ from release 1.2's, because the placement, the clock tree and the routing inside the block are new.
 
-The figures below come from run 20, a ``make signoff`` from a clean checkout of commit 3f2a914, the last commit that changes a build input, and are measured on its final layout (the ECO's flow variant ``eco``), the layout of release 1.1. The checkout was of da1dee9, which builds the same design. The ECO swaps the threshold voltage of the leaf clock buffer of each port register more than 40 ps off the mean clock arrival, scan chain ends included, and then of that buffer's parent where the first swap is not enough, before it mends setup to +10 ps and hold to +6.5 ps. A hold path with no data cell left to swap gets the leaf clock buffer of its capturing flop in SLVT, which clocks that flop earlier. In run 20 the worst port register was 28.3 ps off the mean before the ECO, and the ECO swapped no clock buffer for skew. It swapped 25 cells to SLVT on the two setup paths into ``u_acc_fast`` that were under +10 ps at SS (-4.2 ps and +4.6 ps), and the input buffer ``scan_in_buffer_3`` from LVT to RVT for hold at FF. That left the path from ``scan_in[3]`` to ``u_regs.stray_q[0]`` at +5.4 ps with no data cell to swap, so the ECO swapped that flop's leaf buffer ``clkbuf_leaf_54_clk`` to SLVT, which brought the path to +8.2 ps. Sign-off ended in SIGNOFF PASS with ``rebuilt`` passing, since the views committed in 3f2a914 equal the ones that run 20 built. The figures of this document are release 1.1's unless a sentence names release 1.2.
+The layout carries a field of spare cells for a later change in the metal layers alone (see Spare cells). Release 1.3's own figures come from run 26, a ``make signoff NUM_CORES=8`` from a clean checkout of 05724fc: setup +11.7 ps at SS, hold +6.6 ps at FF, the worst port register 25.8 ps from the mean arrival at SS, 6,798.2 um2 of cells, 2.72% of IR drop on VDD and 102.20 mW at TT. The timing ECO of this release swaps the threshold voltage of data cells only, and no clock cell. The tables of the sections Clocks and Timing at the ports, and the insertion delays, are still release 1.1's (run 20), since they were not measured again on release 1.3's layout, and a sentence that names release 1.3 or run 26 gives the new figure.
 
 Pins
 ----
@@ -121,7 +121,198 @@ The port budgets count from the mean clock arrival at the block's registers, and
 
 The insertion delays are read by ``make check-physical`` at every register clock pin in the functional mode, the earliest with the early OCV derate and the latest with the late one. In shift mode the ``clk`` tree reads 182.1 to 297.4 ps at SS, 131.7 to 214.6 ps at TT and 103.7 to 172.2 ps at FF, and the ``ring_clk`` figures are the same. The mean arrivals and offsets are from sign-off.
 
-Sign-off holds the port registers of ``clk`` to 47.05 ps from the mean. In run 20 all 895 are within that at every corner, with the clock gates and the SRAM clock feeds on tap buffers of their own, and the ECO swapped no clock buffer for skew. Its one clock swap, made for hold, is on the leaf of a scan chain's first flop, and it moved the worst offset at SS by 0.004 ps. The worst is ``u_migrate_in.flit_data[34]``, behind ``mig_in_data[34]``, 28.3 ps late at SS. The port timing below counts each register at its actual arrival, so this late capture is already in the migration input figures. The worst clock transition in the same run is 52.7 ps at a register clock pin at TT, against sign-off's 60 ps, and 85.7 ps inside the ``clk`` tree at SS, against the 120 ps of the constraints.
+Sign-off holds the port registers of ``clk`` to 47.05 ps from the mean. In run 26 (release 1.3) all 895 are within 25.8 ps at SS, 23.6 ps at TT and 22.6 ps at FF, the worst ``u_migrate_in.flit_data[210]``, with no clock cell swapped after the tree, and the worst register clock pin has 58.6 ps of transition at TT (``u_migrate_in.state_wdata[151]``), against sign-off's 60 ps. In run 20 all 895 were within that at every corner, with the clock gates and the SRAM clock feeds on tap buffers of their own, and the ECO swapped no clock buffer for skew. Its one clock swap, made for hold, is on the leaf of a scan chain's first flop, and it moved the worst offset at SS by 0.004 ps. The worst is ``u_migrate_in.flit_data[34]``, behind ``mig_in_data[34]``, 28.3 ps late at SS. The port timing below counts each register at its actual arrival, so this late capture is already in the migration input figures. The worst clock transition in the same run is 52.7 ps at a register clock pin at TT, against sign-off's 60 ps, and 85.7 ps inside the ``clk`` tree at SS, against the 120 ps of the constraints.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring node. Both are active low. Each is synchronised by two flops in its domain and then used synchronously, because the scan flops have no asynchronous reset. Both clocks must therefore run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Shared with
+   * - ``rst_n``
+     - 64 ``clk`` cycles (60 ns)
+     - the network interface at both ends of each migration link
+   * - ``ring_rst_n``
+     - 16 ``ring_clk`` cycles (64 ns)
+     - every node of the ring and the ring master
+
+At power-up both clocks are started, both resets are asserted for at least their minimum length, and they are released in either order. The block enters core reset two or three ``clk`` cycles after ``rst_n`` falls and leaves it two or three cycles after ``rst_n`` rises. It then clears every accumulator word in a sweep of 128 cycles. Until the sweep ends, no force, position or migration port accepts or grants anything, and a ring access to the node is answered not ready. The ring node leaves reset on the second ``ring_clk`` edge after ``ring_rst_n`` rises. The ring master starts its first frame no earlier than the third edge and enumerates the ring after each ring reset.
+
+Either reset may be asserted alone at any time. A core reset loses the atoms in the cell and on both links. The network interface must reset with the block, and a reset of one end of a link alone is not supported. A ring reset leaves the core and its registers as they were.
+
+The reset pins have no clock outside the block. The constraints bound each from its pin to the first synchroniser stage by one period of its domain (941 ps for ``rst_n`` and 4.0 ns for ``ring_rst_n``) and do not check hold on them. The chip's reset distribution should meet the same bound.
+
+Migration link start-up
+-----------------------
+
+Each sender on a link holds a credit count that starts at zero after its reset, and it sends only while the count is above zero. Our receive buffer holds four flits. After our reset and the clear sweep, the block grants four credits on ``mig_in_credit``, one per cycle, and then one for every flit that it takes from the buffer.
+
+The network interface must wait at least 16 cycles after its own reset ends before it grants its first credit on ``mig_out_credit``. The two ends synchronise the shared ``rst_n`` separately and can leave reset up to two cycles apart, and a credit pulse that reaches the block while it is still in reset is lost. The protocol model shows that a delay of three cycles is the least that works at that skew, which leaves a margin of 13 cycles. Credits granted before a reset are void at both ends.
+
+Scan
+----
+
+The block has nine muxed-D scan chains. They are stitched by location after placement and again by clock leaf after the clock tree, where each ``clk`` chain walks the leaves of its strip of the block from the latest clock arrival to the earliest. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The first and last flops of a chain are port registers. Each chain starts on the flop nearest its ``scan_in`` port among those within 10 ps of the mean clock arrival, and ends on the reset flop nearest the mean. The release 1.3 chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` polarity
+   * - 0, 2, 5, 6
+     - ``clk``
+     - 935 each
+     - inverted
+   * - 1
+     - ``clk``
+     - 936
+     - as shifted in
+   * - 3
+     - ``clk``
+     - 938
+     - as shifted in
+   * - 4, 7
+     - ``clk``
+     - 937 each
+     - inverted
+   * - 8
+     - ``ring_clk``
+     - 85
+     - inverted
+
+All 7,544 functional flops and the 29 spare flops are on chains, 7,573 in all. No chain crosses between the clocks or ends on the first stage of a synchroniser. ``scan_en`` is held high while shifting, which also opens the clock gates, and low in functional use. The tester shifts both clocks at 200 MHz from separate sources, launches ``scan_in`` and strobes ``scan_out`` within the first 40% of the period (2.0 ns). Each chain ends on a reset flop, so ``scan_out`` is known once reset has been held for one clock. A spare flop's D is tied low, so it shifts like any other flop and holds 0 in functional use. ``make check-scan`` traces the chains on the final netlist and shifts each of them in simulation.
+
+Spare cells
+-----------
+
+The layout holds 21 clusters of spare cells, 448 cells and 48.9 um2 in all (specification, ECO provision). They are there for a later change of the block's logic made in the metal layers alone, and the chip needs nothing for them. Each cluster has scan flops (``SDFHx1``), NAND2, NOR2, AOI21, OAI21, XOR2, XNOR2, INV and BUF gates, ``AO22x1`` for a multiplexer, a full adder or majority cell, ``HB1xp67`` delay cells and a ``TIEHIx1``, and every input is tied low by the cluster's own ``TIELOx1``. The spare flops are on ungated ``clk`` leaves and in scan chains 0 to 7, so they shift in test and hold 0 in use. The field draws 0.04 mW at TT on the sustained workload (run 26, sign-off's power by instance), almost all of it the spare flops' clock pins.
+
+A metal-only change keeps the cells, the clock tree and the pins, so the chip can take such a release in place of this one, but its SDC and Liberty views will change, as any new routing changes the timing at the ports.
+
+Timing at the ports, and the insertion delays, are still release 1.1's (run 20), since they were not measured again on release 1.3's layout, and a sentence that names release 1.3 or run 26 gives the new figure.
+
+Pins
+----
+
+Every signal pin is on M4 (west and east edges) or M5 (north and south edges), at the edge of the die. Positions are pin centres in um from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position along the edge (um)
+   * - west
+     - slow force stream (``slow_*``)
+     - 67
+     - M4
+     - y 1.3 to 24.6
+   * - west
+     - position stream (``pos_*``)
+     - 259
+     - M4
+     - y 25.0 to 116.5
+   * - west
+     - fast force stream (``fast_*``)
+     - 67
+     - M4
+     - y 116.8 to 140.2
+   * - east
+     - arriving atoms (``mig_in_*``, ``mig_in_credit``)
+     - 258
+     - M4
+     - y 1.2 to 70.6
+   * - east
+     - leaving atoms (``mig_out_*``, ``mig_out_credit``)
+     - 258
+     - M4
+     - y 70.9 to 140.3
+   * - north
+     - ring input (``ring_in_*``)
+     - 17
+     - M5
+     - x 73.7 to 89.1
+   * - north
+     - ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``
+     - 4
+     - M5
+     - x 90.1, 91.0, 92.0, 92.9
+   * - north
+     - ring output (``ring_out_*``)
+     - 17
+     - M5
+     - x 93.9 to 109.3
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 16
+     - M5
+     - pairs from x 12.0 to 172.0, about 22.7 um apart
+   * - south
+     - ``scan_in[8]``, ``scan_en``, ``scan_out[8]``
+     - 3
+     - M5
+     - x 91.0, 92.0, 92.9
+
+That is 393 pins on the west edge, 516 on the east, 38 on the north and 19 on the south. The supply pins ``VDD`` and ``VSS`` are the block's M9 straps and nothing else. They run north to south over the whole core (y 1.07 to 140.41), 2 um wide at a pitch of 6 um per rail, with VDD and VSS alternating 3 um apart (30 VDD and 31 VSS straps). Signals stay on M1 to M7 and M8 carries the block's power, so the chip grid lands on the M9 straps from above and the chip routes nothing over the block below M9.
+
+Clocks
+------
+
+``clk`` is the core clock (941 ps) and ``ring_clk`` the register ring clock (4.0 ns). They are asynchronous to each other. The crossings inside the block are synchronised and bounded by a maximum delay in the constraints. In scan shift both run at 5.0 ns. Each clock has a tree inside the block that starts at its pin. The chip delivers an edge at the pin, and the Liberty models carry the insertion delay.
+
+The port budgets count from the mean clock arrival at the block's registers, and the registers behind the ports are balanced to that mean. At the chip level the core clock of the 24 copies, of the force pipelines and of the network interfaces should come from one tree, since the budgets of 376 ps and 518 ps assume registers on both sides that are clocked from the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay, earliest to latest register (ps)
+     - Mean arrival (ps)
+     - Worst port register offset from the mean (ps)
+   * - ``clk``
+     - SS
+     - 182.1 to 307.3
+     - 242.8
+     - 28.3
+   * - ``clk``
+     - TT
+     - 131.7 to 224.3
+     - 176.0
+     - 23.9
+   * - ``clk``
+     - FF
+     - 103.7 to 178.1
+     - 139.2
+     - 21.6
+   * - ``ring_clk``
+     - SS
+     - 54.1 to 70.1
+     - 61.6
+     - 2.0
+   * - ``ring_clk``
+     - TT
+     - 39.5 to 51.7
+     - 45.2
+     - 2.0
+   * - ``ring_clk``
+     - FF
+     - 31.5 to 41.8
+     - 36.4
+     - 2.1
+
+The insertion delays are read by ``make check-physical`` at every register clock pin in the functional mode, the earliest with the early OCV derate and the latest with the late one. In shift mode the ``clk`` tree reads 182.1 to 297.4 ps at SS, 131.7 to 214.6 ps at TT and 103.7 to 172.2 ps at FF, and the ``ring_clk`` figures are the same. The mean arrivals and offsets are from sign-off.
+
+Sign-off holds the port registers of ``clk`` to 47.05 ps from the mean. In run 26 (release 1.3) all 895 are within 25.8 ps at SS, 23.6 ps at TT and 22.6 ps at FF, the worst ``u_migrate_in.flit_data[210]``, with no clock cell swapped after the tree, and the worst register clock pin has 58.6 ps of transition at TT (``u_migrate_in.state_wdata[151]``), against sign-off's 60 ps. In run 20 all 895 were within that at every corner, with the clock gates and the SRAM clock feeds on tap buffers of their own, and the ECO swapped no clock buffer for skew. Its one clock swap, made for hold, is on the leaf of a scan chain's first flop, and it moved the worst offset at SS by 0.004 ps. The worst is ``u_migrate_in.flit_data[34]``, behind ``mig_in_data[34]``, 28.3 ps late at SS. The port timing below counts each register at its actual arrival, so this late capture is already in the migration input figures. The worst clock transition in the same run is 52.7 ps at a register clock pin at TT, against sign-off's 60 ps, and 85.7 ps inside the ``clk`` tree at SS, against the 120 ps of the constraints.
 
 Resets
 ------
@@ -260,9 +451,9 @@ The budgets outside the block are 376 ps for the force and position streams, 518
      - 2833.2
      - 83.6
 
-The block's worst setup path is inside it (+14.4 ps at SS, into ``u_acc_slow.stray``), and so is its worst hold (+7.0 ps at FF, a scan step into ``g_one_lane.u_lane0.g_axis[2].u_axis.new_position[31]``). The smallest port margins are hold at FF at the scan inputs (+8.2 ps from ``scan_in[3]``, in both modes), the migration inputs (+12.6 ps from ``mig_in_data[33]``) and the register ring inputs (+16.0 ps from ``ring_in_valid``).
+The block's worst setup path is inside it (+14.4 ps at SS, into ``u_acc_slow.stray``), and so is its worst hold (+7.0 ps at FF, a scan step into ``g_one_lane.u_lane0.g_axis[2].u_axis.new_position[31]``). The smallest port margins of release 1.1 are hold at FF at the scan inputs (+8.2 ps from ``scan_in[3]``, in both modes), the migration inputs (+12.6 ps from ``mig_in_data[33]``) and the register ring inputs (+16.0 ps from ``ring_in_valid``).
 
-Flat timing at the chip level has read hold inside a block 4 to 6 ps worse than the block alone. The timing ECO therefore mends hold to +6.5 ps at FF where a swap can, and the block keeps that target. A flat run should be read first for hold at FF at the scan, migration and register ring inputs. Read 4 to 6 ps worse, they would come out between about +2 ps (``scan_in[3]``) and +12 ps. Where they are worse than that, the integrator should first check the clock at the block's pin. The block was timed with ``clk`` driven by a ``BUFx4_ASAP7_75t_R``, and a slower edge from the chip's tree changes the insertion delay and with it the hold at the port registers. The flat run must also read the block's SPEF. A hold reading more than 6 ps below the block's figure should be traced to the clock or the parasitics before the block is changed.
+Flat timing at the chip level has read hold inside a block 4 to 6 ps worse than the block alone. The timing ECO therefore mends hold to +6.5 ps at FF where a swap can, and the block keeps that target. A flat run should be read first for hold at FF at the scan, migration and register ring inputs. In release 1.3 the nine ``scan_in`` paths have +20.9 ps or more at FF in both modes (run 26, ``scan_in[3]`` the least), since each chain now starts near its port and the paths are repaired as a class of their own. Where they are worse than that, the integrator should first check the clock at the block's pin. The block was timed with ``clk`` driven by a ``BUFx4_ASAP7_75t_R``, and a slower edge from the chip's tree changes the insertion delay and with it the hold at the port registers. The flat run must also read the block's SPEF. A hold reading more than 6 ps below the block's figure should be traced to the clock or the parasitics before the block is changed.
 
 Neighbour rules
 ---------------
@@ -337,4 +528,4 @@ The SDC views stand alone. The flow's SDC counts port delays from a register nea
 
 ``make check-views`` checks that the views are all present and hold no path, date, host or user, that the GDS has one top cell with the outline's extent, that the netlist links, and that each driver with a load has parasitics. It compares the LEF's size, pins, directions, edges and layers with the netlist and the specification's floorplan, and checks the supply pins on M9 alone and the obstructions. For each Liberty view it checks the area, the supply pins, and the direction, capacitance, limit and arcs of each pin. Each SDC must read on the Liberty at both corners without warnings, name the netlist's checksum and hold no reference to the installation.
 
-Run 20 wrote the views described here from its final layout, and ``make check-views`` passed all 51 of its checks on them. The LEF's supply pins are the 30 VDD and 31 VSS straps on M9. The reserved bits 14:9 of ``fast_tdata`` and ``slow_tdata`` are not read by the netlist, so these 12 inputs have no arcs and no slew limit in the Liberty views. With the Liberty views and the flat SDCs, the check recorded a worst functional hold slack of +14.8 ps at FF and -53.0 ps at SS. Hold should be read at FF only, because the minimum delays are exact there and not at SS.
+Run 26 wrote release 1.3's views from its final layout, and ``make check-views`` passed all 51 of its checks on them and found the LEF's pins and outline equal to release 1.2's. Release 1.2's views stay in ``views/release_1.2/``. The figures in the rest of this paragraph are run 20's. The LEF's supply pins are the 30 VDD and 31 VSS straps on M9. The reserved bits 14:9 of ``fast_tdata`` and ``slow_tdata`` are not read by the netlist, so these 12 inputs have no arcs and no slew limit in the Liberty views. With the Liberty views and the flat SDCs, the check recorded a worst functional hold slack of +14.8 ps at FF and -53.0 ps at SS. Hold should be read at FF only, because the minimum delays are exact there and not at SS.

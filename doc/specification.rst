@@ -198,7 +198,7 @@ Every port on these interfaces meets a register next to its pin, so the inside b
 Hold margins
 ~~~~~~~~~~~~
 
-Hold is repaired after the clock tree and again after global route, and each stage first reads the SDC again, so that the port delays count from the register nearest the mean under that stage's own estimate. Each repair runs four passes with a margin for each class of path (``flow/hold_repair.tcl``). Register and SRAM inputs come first, with the port and scan data inputs held out. The paths from the ``scan_in`` ports to the chains' first SI pins follow in a pass of their own, with every other endpoint held out, since their margin may be the largest. Port inputs come next and the other scan data inputs last. For the register, port and scan classes a margin is the amount by which the flow's hold slack at global route exceeded sign-off's on the routed block for 99% of the class's endpoints in run 11 (runs, timing correlation), plus about 6 ps that the ECO's hold target asks for. The ``scan_in`` class has only nine paths, and its margin is 8 ps plus the largest gap between the flow's hold at global route and sign-off's on them in a trial route (runs, scan-input correlation).
+Hold is repaired after the clock tree and again after global route, and each stage first reads the SDC again, so that the port delays count from the register nearest the mean under that stage's own estimate. Each repair runs four passes with a margin for each class of path (``flow/hold_repair.tcl``). Register and SRAM inputs come first, with the port and scan data inputs held out. The paths from the ``scan_in`` ports to the chains' first SI pins follow in a pass of their own, with every other endpoint held out, since their margin may be the largest. Port inputs come next and the other scan data inputs last. For the register, port and scan classes a margin is the amount by which the flow's hold slack at global route exceeded sign-off's on the routed block for 99% of the class's endpoints in run 11 (runs, timing correlation), plus about 6 ps that the ECO's hold target asks for. The ``scan_in`` class has only nine paths. Its margin must be at least 8 ps plus the largest gap between the flow's hold at global route and sign-off's on them in a trial route, 19.6 ps on run 25's (runs, scan-input correlation), and it is 25 ps. A build at 20 ps left ten pins of a 44-load net in the stream band up to 3 ps over sign-off's 320 ps slew limit, through a different legalisation of its buffers, and the timing ECO, which only swaps cells, cannot mend a slew that the wire sets. The trial's 25 ps passed every check.
 
 .. list-table::
    :header-rows: 1

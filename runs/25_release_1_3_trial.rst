@@ -85,3 +85,18 @@ Scan chains now start near their ports::
     Scan restitch: scan_in[8] starts at u_ring_node.access_data\[1\]$_DFFE_PP_, 132.9 um from the port, +0.0 ps from the mean arrival
 
 Chain 8 shifts on ``ring_clk``, whose flops all stand at the north edge, so its net from the south edge stays the longest.
+
+Trial route, ECO and sign-off
+-----------------------------
+
+With the fourth tree, global route had no overflow and detailed routing ended with 0 violations after 33 minutes. Sign-off's timing group read the routed block at +2.8 ps of setup at SS and +6.6 ps of hold at FF, and the ECO then swapped 22 data cells to SLVT for setup and none for hold, with no clock cell touched::
+
+    ECO: 597 cells in the clock network, none of them to be swapped
+    ECO: setup round 1, 22 cells swapped
+    ECO: hold round 1, 0 cells swapped
+
+The views, the four older scripts and ``make check-spare`` passed on the ECO's layout, and the LEF's 968 pins and outline equalled release 1.2's. The first whole sign-off failed on the bench, coverage, mutants, gate-level simulation, power, IR and goals, since the locked bench reads its cases from ``build/eco/src/tests/cases``, a folder that release 1.2's ``make eco-sources`` used to write, and on ``rebuilt`` and ``record``, which compare with release 1.2's committed views and figures. Every other check passed, ``equiv``, ``structure``, ``drc`` and ``lvs`` among them. ``make bench-cases`` now copies the cases there, and with it ``--only lock,design,bench,coverage,mutants,gatesim,power,ir`` passed: 12 runs on the RTL and both netlists, mutants 30 of 30 and 20 of 20, coverage 99.306% and 98.801%, power 102.20 mW at TT and IR drop 2.72% on VDD.
+
+The nine ``scan_in`` paths gave the correlation that sets their margin (runs, scan-input correlation). The smallest margin that it allows, 20 ps, was built next from the same placement: its routed block reached +9.6 ps of setup and +7.5 ps of hold, but ten pins of one 44-load net in the stream band reached 323 ps of transition against sign-off's 320 ps, so the release keeps the trial's 25 ps, and the views committed for release 1.3 are this trial's.
+
+Not done here: the spare-field coverage and leaf distances were measured on this layout only, no metal-only change was routed on the field, and the 20 ps build was stopped before its ECO.

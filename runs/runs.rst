@@ -249,3 +249,21 @@ Each run that decided something, with its record in this folder. Slack is at the
      - 0
      - 6,787
      - 47,430
+   * - 25, release 1.3 trials in the development build (spare field, scan_in class at 25 ps; sign-off figures)
+     - four clock tree trials, a trial route, the ECO and a whole sign-off, which failed on the bench's missing cases and on ``rebuilt`` and ``record`` and passed the rest, then passed the seven bench-fed checks once the cases were in place; then a build at a 20 ps margin, stopped after sign-off's timing group found a slew miss
+     - +11.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 6,798
+     - 47,492
+   * - 26, clean make signoff of 05724fc, release 1.3 (sign-off figures)
+     - sign-off (PASS), then the release sign-off
+     - +11.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 6,798
+     - 47,492

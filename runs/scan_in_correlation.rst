@@ -28,7 +28,7 @@ Sign-off's copies of the sequential views drop the clock gates' ``when`` conditi
 Result
 ------
 
-Run 25's trial repaired the class to 25 ps at the clock tree and at global route. The routed block, before the timing ECO, read (ps)::
+Run 25's trial repaired the class to 25 ps, a first guess, at the clock tree and at global route. The routed block, before the timing ECO, read (ps)::
 
     chain  global_route  global_route_both  signoff_func  signoff_shift   gap
     0          50.8           50.8              52.0          52.0        -1.2
@@ -45,4 +45,6 @@ The gap is the flow's hold at global route less sign-off's in the functional mod
 
 Only chain 3 came near the repair target. Every other path had 43 ps or more, from the input delay and the buffer that stands at each port.
 
-The margin of the ``scan_in`` class is therefore 8 ps plus 11.6 ps, rounded up to 20 ps, at the clock tree and at global route (``SCAN_IN_HOLD_SLACK_MARGIN`` and ``GRT_SCAN_IN_HOLD_SLACK_MARGIN``). The gap is measured on one trial layout. A release whose placement changes much should measure it again.
+The margin of the ``scan_in`` class must therefore be at least 8 ps plus 11.6 ps, 19.6 ps. A development build at 20 ps, from the same placement, was routed and timed by sign-off's timing group: setup +9.6 ps and hold +7.5 ps before the ECO, but ten pins of net ``_26529_`` (an ``INVx8`` driving 43 loads across the stream band, from x 4 to 27 um) reached 323 ps of transition at SS and 322.5 ps at FF against sign-off's 320 ps. Nearly equal at both corners, that transition comes from the wire, which the timing ECO's swaps cannot change. The 20 ps build differed from the trial only in the hold buffers of the nine paths and what their legalisation moved. The trial's layout at 25 ps passed that check and every other one, so the class keeps 25 ps (``SCAN_IN_HOLD_SLACK_MARGIN`` and ``GRT_SCAN_IN_HOLD_SLACK_MARGIN``), 5.4 ps above the measured need. On that layout, after the ECO, the nine paths had +20.9 ps (``scan_in[3]``) to +60.0 ps at FF in both modes on sign-off's view of the final layout.
+
+The gap is measured on one trial layout. A release whose placement changes much should measure it again.
