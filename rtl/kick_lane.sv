@@ -63,6 +63,7 @@ module kick_lane #(
   // Pass configuration, held for the whole pass
   logic       kick_fast;
   logic       kick_slow;
+  logic       skip_kick;
   logic       fast_shift;
   logic [2:0] slow_shift;
   logic       drift;
@@ -74,6 +75,7 @@ module kick_lane #(
     if (pass_start && !pass_busy) begin
       kick_fast <= pass_config.kick_fast;
       kick_slow <= pass_config.kick_slow;
+      skip_kick <= pass_config.skip_kick;
       fast_shift <= pass_config.exp_fast[0] ^ 1'b1;
       slow_shift <= 3'(pass_config.exp_slow + 3'sd1);
       drift <= pass_config.drift;
@@ -250,8 +252,8 @@ module kick_lane #(
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
     kick_axis u_axis (
       .clk          (lane_clk),
-      .kick_fast    (kick_fast),
-      .kick_slow    (kick_slow),
+      .kick_fast    (kick_fast && !skip_kick),
+      .kick_slow    (kick_slow && !skip_kick),
       .fast_shift   (fast_shift),
       .slow_shift   (slow_shift),
       .drift        (drift),

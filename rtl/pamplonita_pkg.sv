@@ -10,10 +10,12 @@ package pamplonita_pkg;
 
   // A class that is not kicked contributes zero and its accumulators are neither read nor cleared.
   // A kicked class is read and cleared for every slot, free slots included.
-  // exp_fast is -1 or 0, exp_slow is -1 to 3.
+  // exp_fast is -1 or 0, exp_slow is -1 to 3. A pass with skip_kick reads and clears its kicked
+  // classes as above but leaves every velocity as it was.
   typedef struct packed {
     logic kick_fast;
     logic kick_slow;
+    logic skip_kick;
     logic signed [1:0] exp_fast;
     logic signed [2:0] exp_slow;
     logic drift;

@@ -2,6 +2,9 @@
 // header and data of a frame for this node are rewritten on the way through. Accesses go
 // to the core registers by a four-phase request with address, data and direction held
 // stable; reads are answered from a value fetched by an earlier attempt of the same read.
+// A fetched value is held until a repeat of its read collects it, or until HOLD_CYCLES
+// ring_clk cycles have passed; while it is held, reads of other addresses are answered not
+// ready without a fetch, and writes are applied without touching it.
 module ring_node (
   input  logic        clk,
   input  logic        reset,
@@ -24,6 +27,7 @@ module ring_node (
   localparam logic [1:0] OPERATION_ENUMERATE = 2'd2;
   localparam logic [1:0] STATUS_DONE = 2'd1;
   localparam logic [1:0] STATUS_NOT_READY = 2'd2;
+  localparam int HOLD_CYCLES = 1024;
 
   // Crossings from the core
   logic acknowledge_sync;
@@ -93,7 +97,7 @@ module ring_node (
   logic answer_done;
 
   assign answer_read_held = addressed && operation == OPERATION_READ && !core_unavailable && held_hit;
-  assign start_fetch = addressed && operation == OPERATION_READ && !core_unavailable && !held_hit && !handshake_busy;
+  assign start_fetch = addressed && operation == OPERATION_READ && !core_unavailable && !held_valid && !handshake_busy;
   assign start_write = addressed && operation == OPERATION_WRITE && !core_unavailable && !handshake_busy;
   assign answer_done = answer_read_held || start_write;
 
@@ -183,14 +187,28 @@ module ring_node (
     end
   end
 
-  // Held read value; every new access and every core reset drops it
+  // Held read value. The read that collects it, the end of the hold time and a core reset
+  // drop it; a fetch starts only while no value is held.
+  logic [$clog2(HOLD_CYCLES)-1:0] held_age;
+  logic held_expired;
+
+  assign held_expired = held_valid && held_age == $clog2(HOLD_CYCLES)'(HOLD_CYCLES - 1);
+
   always_ff @(posedge clk) begin
     if (reset || core_in_reset) begin
       held_valid <= 1'b0;
-    end else if (answer_read_held || start_fetch || start_write) begin
+    end else if (answer_read_held || held_expired) begin
       held_valid <= 1'b0;
     end else if (fetch_complete) begin
       held_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_complete) begin
+      held_age <= '0;
+    end else if (held_valid) begin
+      held_age <= held_age + 1'b1;
     end
   end
 

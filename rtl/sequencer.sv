@@ -1,9 +1,10 @@
 // Run, load and unload control. A run clears the accumulators, then steps through the
-// passes P, N outer steps of one B and k - 1 KD passes, and K. Each pass waits for the
-// end-of-step markers of the classes it reads and for their pipelines to drain, and a
-// class's ready stays low from its marker until the pass that reads it has ended. After
-// each B the migration units are released, and every pass that sends positions ends
-// with a step end at the position output.
+// passes P, N outer steps of one B and k - 1 KD passes, and K; with N = 0 the run is P
+// and K, and K applies no kick. Each pass waits for the end-of-step markers of the
+// classes it reads and for their pipelines to drain, and a class's ready stays low from
+// its marker until the pass that reads it has ended. After each B the migration units are
+// released, and every pass that sends positions ends with a step end at the position
+// output.
 module sequencer
   import pamplonita_pkg::*;
 (
@@ -130,8 +131,10 @@ module sequencer
         config_next.send_positions = 1'b1;
       end
       default: begin
+        // A run of no outer steps opened no half-kick, so its K closes none
         config_next.kick_fast = 1'b1;
         config_next.kick_slow = 1'b1;
+        config_next.skip_kick = first_boundary;
         config_next.exp_fast = -2'sd1;
         config_next.exp_slow = slow_half;
       end

@@ -41,16 +41,18 @@ set core_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
 # Scan chains
-# The tester launches scan_in and strobes scan_out within the first 40% of the shift period.
+# The tester launches scan_in and strobes scan_out within the first 40% of the shift period: scan_in arrives
+# up to 2.0 ns after an edge, and scan_out must be valid 2.0 ns after the edge that launched it, 3.0 ns
+# before the next.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_edge -max 2000 $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max 2000 $core_scan_out
+set_output_delay {*}$core_edge -max 3000 $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
 set_input_delay {*}$ring_edge -max 2000 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$ring_edge -max 2000 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_edge -max 3000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[8]}]
 
 # Functional ports
