@@ -174,8 +174,8 @@ mutant97:
 mutant97-selftest:
 	formal/mutant97/prove selftest
 
-# The testbench, locked as released with release 1.2, reads its cases from build/eco/src/tests/cases, the
-# folder where release 1.2's patched copy of the tree stood, so the cases are copied there first.
+# The testbench reads its cases from build/eco/src/tests/cases, the folder where release 1.2's patched copy
+# of the tree stood, so the cases are copied there first.
 BENCH_CASES = build/eco/src/tests/cases
 .PHONY: bench-cases
 bench-cases:

@@ -141,7 +141,7 @@ Resets
      - 16 ``ring_clk`` cycles (64 ns)
      - every node of the ring and the ring master
 
-At power-up both clocks are started, both resets are asserted for at least their minimum length, and they are released in either order. The block enters core reset two or three ``clk`` cycles after ``rst_n`` falls and leaves it two or three cycles after ``rst_n`` rises. It then clears every accumulator word in a sweep of 128 cycles. Until the sweep ends, no force, position or migration port accepts or grants anything, and a ring access to the node is answered not ready. The ring node leaves reset on the second ``ring_clk`` edge after ``ring_rst_n`` rises. The ring master starts its first frame no earlier than the third edge and enumerates the ring after each ring reset.
+At power-up both clocks are started, both resets are asserted for at least their minimum length, and they are released in either order. The block enters core reset two or three ``clk`` cycles after ``rst_n`` falls and leaves it two or three cycles after ``rst_n`` rises. It then clears every accumulator word in a sweep of 128 cycles. Until the sweep ends, no force, position or migration port accepts or grants anything, and a ring access to the node is answered not ready. Credits returned on ``mig_out_credit`` after the block has left reset are counted, during the sweep as well. The ring node leaves reset on the second ``ring_clk`` edge after ``ring_rst_n`` rises. The ring master starts its first frame no earlier than the third edge and enumerates the ring after each ring reset.
 
 Either reset may be asserted alone at any time. A core reset loses the atoms in the cell and on both links. The network interface must reset with the block, and a reset of one end of a link alone is not supported. A ring reset leaves the core and its registers as they were.
 
@@ -150,7 +150,7 @@ The reset pins have no clock outside the block. The constraints bound each from 
 Migration link start-up
 -----------------------
 
-Each sender on a link holds a credit count that starts at zero after its reset, and it sends only while the count is above zero. Our receive buffer holds four flits. After our reset and the clear sweep, the block grants four credits on ``mig_in_credit``, one per cycle, and then one for every flit that it takes from the buffer.
+Each sender on a link holds a credit count that starts at zero after its reset, and it sends only while the count is above zero. Our receive buffer holds four flits. After our reset and the clear sweep, the block grants four credits on ``mig_in_credit``, one per cycle, the first at most 136 cycles after ``rst_n`` rises. It then grants one for every flit that it takes from the buffer.
 
 The network interface must wait at least 16 cycles after its own reset ends before it grants its first credit on ``mig_out_credit``. The two ends synchronise the shared ``rst_n`` separately and can leave reset up to two cycles apart, and a credit pulse that reaches the block while it is still in reset is lost. The protocol model shows that a delay of three cycles is the least that works at that skew, which leaves a margin of 13 cycles. Credits granted before a reset are void at both ends.
 
@@ -187,7 +187,7 @@ The block has nine muxed-D scan chains. They are stitched by location after plac
      - 85
      - inverted
 
-All 7,544 functional flops and the 29 spare flops are on chains, 7,573 in all. No chain crosses between the clocks or ends on the first stage of a synchroniser. ``scan_en`` is held high while shifting, which also opens the clock gates, and low in functional use. The tester shifts both clocks at 200 MHz from separate sources, launches ``scan_in`` and strobes ``scan_out`` within the first 40% of the period (2.0 ns). Each chain ends on a reset flop, so ``scan_out`` is known once reset has been held for one clock. A spare flop's D is tied low, so it shifts like any other flop and holds 0 in functional use. ``make check-scan`` traces the chains on the final netlist and shifts each of them in simulation.
+All 7,544 functional flops and the 29 spare flops are on chains, 7,573 in all. No chain crosses between the clocks or ends on the first stage of a synchroniser. ``scan_en`` is held high while shifting, which also opens the clock gates, and low in functional use. The tester shifts both clocks at 200 MHz from separate sources. ``scan_in`` arrives up to 2.0 ns after an edge, and the tester strobes ``scan_out`` within the first 40% of the period, so ``scan_out`` must be valid 2.0 ns after the edge that launches it. The shift constraints therefore give ``scan_in`` an input delay of 2.0 ns and ``scan_out`` an output delay of 3.0 ns. Each chain ends on a reset flop, so ``scan_out`` is known once reset has been held for one clock. A spare flop's D is tied low, so it shifts like any other flop and holds 0 in functional use. ``make check-scan`` traces the chains on the final netlist and shifts each of them in simulation.
 
 Spare cells
 -----------
@@ -195,186 +195,6 @@ Spare cells
 The layout holds 21 clusters of spare cells, 448 cells and 48.9 um2 in all (specification, ECO provision). They are there for a later change of the block's logic made in the metal layers alone, and the chip needs nothing for them. Each cluster has scan flops (``SDFHx1``), NAND2, NOR2, AOI21, OAI21, XOR2, XNOR2, INV and BUF gates, ``AO22x1`` for a multiplexer, a full adder or majority cell, ``HB1xp67`` delay cells and a ``TIEHIx1``, and every input is tied low by the cluster's own ``TIELOx1``. The spare flops are on ungated ``clk`` leaves and in scan chains 0 to 7, so they shift in test and hold 0 in use. The field draws 0.04 mW at TT on the sustained workload (run 26, sign-off's power by instance), almost all of it the spare flops' clock pins.
 
 A metal-only change keeps the cells, the clock tree and the pins, so the chip can take such a release in place of this one, but its SDC and Liberty views will change, as any new routing changes the timing at the ports.
-
-Timing at the ports, and the insertion delays, are still release 1.1's (run 20), since they were not measured again on release 1.3's layout, and a sentence that names release 1.3 or run 26 gives the new figure.
-
-Pins
-----
-
-Every signal pin is on M4 (west and east edges) or M5 (north and south edges), at the edge of the die. Positions are pin centres in um from the die's lower-left corner.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-     - Pins
-     - Layer
-     - Position along the edge (um)
-   * - west
-     - slow force stream (``slow_*``)
-     - 67
-     - M4
-     - y 1.3 to 24.6
-   * - west
-     - position stream (``pos_*``)
-     - 259
-     - M4
-     - y 25.0 to 116.5
-   * - west
-     - fast force stream (``fast_*``)
-     - 67
-     - M4
-     - y 116.8 to 140.2
-   * - east
-     - arriving atoms (``mig_in_*``, ``mig_in_credit``)
-     - 258
-     - M4
-     - y 1.2 to 70.6
-   * - east
-     - leaving atoms (``mig_out_*``, ``mig_out_credit``)
-     - 258
-     - M4
-     - y 70.9 to 140.3
-   * - north
-     - ring input (``ring_in_*``)
-     - 17
-     - M5
-     - x 73.7 to 89.1
-   * - north
-     - ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``
-     - 4
-     - M5
-     - x 90.1, 91.0, 92.0, 92.9
-   * - north
-     - ring output (``ring_out_*``)
-     - 17
-     - M5
-     - x 93.9 to 109.3
-   * - south
-     - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 16
-     - M5
-     - pairs from x 12.0 to 172.0, about 22.7 um apart
-   * - south
-     - ``scan_in[8]``, ``scan_en``, ``scan_out[8]``
-     - 3
-     - M5
-     - x 91.0, 92.0, 92.9
-
-That is 393 pins on the west edge, 516 on the east, 38 on the north and 19 on the south. The supply pins ``VDD`` and ``VSS`` are the block's M9 straps and nothing else. They run north to south over the whole core (y 1.07 to 140.41), 2 um wide at a pitch of 6 um per rail, with VDD and VSS alternating 3 um apart (30 VDD and 31 VSS straps). Signals stay on M1 to M7 and M8 carries the block's power, so the chip grid lands on the M9 straps from above and the chip routes nothing over the block below M9.
-
-Clocks
-------
-
-``clk`` is the core clock (941 ps) and ``ring_clk`` the register ring clock (4.0 ns). They are asynchronous to each other. The crossings inside the block are synchronised and bounded by a maximum delay in the constraints. In scan shift both run at 5.0 ns. Each clock has a tree inside the block that starts at its pin. The chip delivers an edge at the pin, and the Liberty models carry the insertion delay.
-
-The port budgets count from the mean clock arrival at the block's registers, and the registers behind the ports are balanced to that mean. At the chip level the core clock of the 24 copies, of the force pipelines and of the network interfaces should come from one tree, since the budgets of 376 ps and 518 ps assume registers on both sides that are clocked from the same edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - Insertion delay, earliest to latest register (ps)
-     - Mean arrival (ps)
-     - Worst port register offset from the mean (ps)
-   * - ``clk``
-     - SS
-     - 182.1 to 307.3
-     - 242.8
-     - 28.3
-   * - ``clk``
-     - TT
-     - 131.7 to 224.3
-     - 176.0
-     - 23.9
-   * - ``clk``
-     - FF
-     - 103.7 to 178.1
-     - 139.2
-     - 21.6
-   * - ``ring_clk``
-     - SS
-     - 54.1 to 70.1
-     - 61.6
-     - 2.0
-   * - ``ring_clk``
-     - TT
-     - 39.5 to 51.7
-     - 45.2
-     - 2.0
-   * - ``ring_clk``
-     - FF
-     - 31.5 to 41.8
-     - 36.4
-     - 2.1
-
-The insertion delays are read by ``make check-physical`` at every register clock pin in the functional mode, the earliest with the early OCV derate and the latest with the late one. In shift mode the ``clk`` tree reads 182.1 to 297.4 ps at SS, 131.7 to 214.6 ps at TT and 103.7 to 172.2 ps at FF, and the ``ring_clk`` figures are the same. The mean arrivals and offsets are from sign-off.
-
-Sign-off holds the port registers of ``clk`` to 47.05 ps from the mean. In run 26 (release 1.3) all 895 are within 25.8 ps at SS, 23.6 ps at TT and 22.6 ps at FF, the worst ``u_migrate_in.flit_data[210]``, with no clock cell swapped after the tree, and the worst register clock pin has 58.6 ps of transition at TT (``u_migrate_in.state_wdata[151]``), against sign-off's 60 ps. In run 20 all 895 were within that at every corner, with the clock gates and the SRAM clock feeds on tap buffers of their own, and the ECO swapped no clock buffer for skew. Its one clock swap, made for hold, is on the leaf of a scan chain's first flop, and it moved the worst offset at SS by 0.004 ps. The worst is ``u_migrate_in.flit_data[34]``, behind ``mig_in_data[34]``, 28.3 ps late at SS. The port timing below counts each register at its actual arrival, so this late capture is already in the migration input figures. The worst clock transition in the same run is 52.7 ps at a register clock pin at TT, against sign-off's 60 ps, and 85.7 ps inside the ``clk`` tree at SS, against the 120 ps of the constraints.
-
-Resets
-------
-
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring node. Both are active low. Each is synchronised by two flops in its domain and then used synchronously, because the scan flops have no asynchronous reset. Both clocks must therefore run while a reset is asserted.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Minimum length
-     - Shared with
-   * - ``rst_n``
-     - 64 ``clk`` cycles (60 ns)
-     - the network interface at both ends of each migration link
-   * - ``ring_rst_n``
-     - 16 ``ring_clk`` cycles (64 ns)
-     - every node of the ring and the ring master
-
-At power-up both clocks are started, both resets are asserted for at least their minimum length, and they are released in either order. The block enters core reset two or three ``clk`` cycles after ``rst_n`` falls and leaves it two or three cycles after ``rst_n`` rises. It then clears every accumulator word in a sweep of 128 cycles. Until the sweep ends, no force, position or migration port accepts or grants anything, and a ring access to the node is answered not ready. The ring node leaves reset on the second ``ring_clk`` edge after ``ring_rst_n`` rises. The ring master starts its first frame no earlier than the third edge and enumerates the ring after each ring reset.
-
-Either reset may be asserted alone at any time. A core reset loses the atoms in the cell and on both links. The network interface must reset with the block, and a reset of one end of a link alone is not supported. A ring reset leaves the core and its registers as they were.
-
-The reset pins have no clock outside the block. The constraints bound each from its pin to the first synchroniser stage by one period of its domain (941 ps for ``rst_n`` and 4.0 ns for ``ring_rst_n``) and do not check hold on them. The chip's reset distribution should meet the same bound.
-
-Migration link start-up
------------------------
-
-Each sender on a link holds a credit count that starts at zero after its reset, and it sends only while the count is above zero. Our receive buffer holds four flits. After our reset and the clear sweep, the block grants four credits on ``mig_in_credit``, one per cycle, and then one for every flit that it takes from the buffer.
-
-The network interface must wait at least 16 cycles after its own reset ends before it grants its first credit on ``mig_out_credit``. The two ends synchronise the shared ``rst_n`` separately and can leave reset up to two cycles apart, and a credit pulse that reaches the block while it is still in reset is lost. The protocol model shows that a delay of three cycles is the least that works at that skew, which leaves a margin of 13 cycles. Credits granted before a reset are void at both ends.
-
-Scan
-----
-
-The block has nine muxed-D scan chains. They are stitched by location after placement and again by clock leaf after the clock tree, where each ``clk`` chain walks the leaves of its strip of the block from the latest clock arrival to the earliest. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Because the first and last flops of a chain are port registers, each chain starts on the flop nearest the mean clock arrival and ends on the reset flop nearest it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Clock
-     - Flops
-     - ``scan_out`` polarity
-   * - 0, 1, 2, 5, 6, 7
-     - ``clk``
-     - 928 each
-     - as shifted in
-   * - 3
-     - ``clk``
-     - 929
-     - inverted
-   * - 4
-     - ``clk``
-     - 930
-     - as shifted in
-   * - 8
-     - ``ring_clk``
-     - 85
-     - inverted
-
-All 7,512 flops are on chains. No chain crosses between the clocks or ends on the first stage of a synchroniser. ``scan_en`` is held high while shifting, which also opens the clock gates, and low in functional use. The tester shifts both clocks at 200 MHz from separate sources, launches ``scan_in`` and strobes ``scan_out`` within the first 40% of the period (2.0 ns). Each chain ends on a reset flop, so ``scan_out`` is known once reset has been held for one clock. ``make check-scan`` traces the chains on the final netlist and shifts each of them in simulation.
 
 Timing at the ports
 -------------------
@@ -460,9 +280,9 @@ Neighbour rules
 
 * The receiver of the position stream must never make ``pos_tready`` wait for ``fast_tready`` or ``slow_tready``.
 * The force pipelines deliver one fast step after every pass that sends positions, and one slow step for the positions sent just before each boundary pass and before the stop pass.
-* The network interface sends exactly one end marker per boundary, never runs more than one marker ahead, and drains its receive buffer whatever the state of its own sending.
+* The network interface sends exactly one end marker per boundary and per ``LOAD``, never runs more than one marker ahead, and drains its receive buffer whatever the state of its own sending.
 * The network interface waits 16 cycles after its reset before its first credit (see Migration link start-up).
-* The ring master enumerates the ring after every ring reset, starts no frame before the third ``ring_clk`` edge after it, and retries any access that is answered not ready.
+* The ring master enumerates the ring after every ring reset, starts no frame before the third ``ring_clk`` edge after it, and retries any access that is answered not ready. It repeats a read within 1,024 ``ring_clk`` cycles of its previous attempt, because the node drops a fetched value that is not collected by then (interface document, Register ring).
 
 Power
 -----

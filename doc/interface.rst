@@ -186,7 +186,7 @@ Each class (fast and slow) has its own accumulator per slot, three 21-bit two's-
 ``fast_tready`` and ``slow_tready`` follow these rules.
 
 * Both are low while the core is in reset, during every clear sweep, and between runs.
-* Within a step, from its first beat to its ``tlast`` beat, the class's ``tready`` stays high, so the stream accepts one packet every cycle.
+* Within a step, from its rise to its ``tlast`` beat, the class's ``tready`` stays high, so the stream accepts one packet every cycle.
 * After a class's ``tlast`` beat is accepted, its ``tready`` stays low until the pass that reads that class has read and cleared every slot. It then rises, and the next step's packets may follow.
 
 A packet that names a free slot, or a slot whose atom is marked to leave, is discarded. It changes no sum and increments ``STRAY_COUNT``. This covers packets to departed atoms and stray packets that arrive during migration. An arrival takes its slot in the cycle in which its state word is written. A packet accepted before that cycle is discarded, and one accepted in that cycle or later is added. The arrival's position record is sent after the write, so forces computed from it are always added.
@@ -196,7 +196,7 @@ The slow stream delivers once per outer step and the fast stream once per inner 
 Position stream
 ---------------
 
-Every pass except the stop pass sends positions. A step's positions end with exactly one beat with ``pos_tlast``, which may carry zero, one or two records. ``pos_tready`` may be held low for any time. The kick lanes then stall and the pass takes longer, but nothing is lost. The receiver of the position stream must never make ``pos_tready`` wait for ``fast_tready`` or ``slow_tready``, because a stalled pass does not release the accumulators.
+Every pass except the stop pass sends positions. A step's positions end with exactly one beat with ``pos_tlast``, which may carry zero, one or two records, and every other beat carries one or two. ``pos_tready`` may be held low for any time. The kick lanes then stall and the pass takes longer, but nothing is lost. The receiver of the position stream must never make ``pos_tready`` wait for ``fast_tready`` or ``slow_tready``, because a stalled pass does not release the accumulators.
 
 Passes
 ------
@@ -237,7 +237,7 @@ A run is started by the ``COMMAND`` register with ``LOG2K`` (k = 1, 2, 4 or 8) a
      - none
      - fast and slow
 
-The order is P, then N outer steps of one B followed by k - 1 KD passes, then K. The first B of the run uses half kicks. With N = 0 the run is P and K.
+The order is P, then N outer steps of one B followed by k - 1 KD passes, then K. The first B of the run uses half kicks. With N = 0 the run is P and K, and K applies no kick. It still reads and clears both classes' accumulators for every slot, so each stream delivers one step, for the positions of P, and the velocities stay as loaded.
 
 Each pass reads the forces computed from the positions sent by the pass before it. So the fast stream delivers once after each pass that sends positions, and the slow stream delivers once for the positions sent just before each B and before K. For example, at k = 4 and N = 2 the passes are P, B, KD, KD, KD, B, KD, KD, KD, K. The fast stream delivers nine steps and the slow stream three, computed from the positions of P, of the third KD and of the sixth KD.
 
@@ -267,7 +267,7 @@ The sequences for two outer steps (N = 2) are:
      - 17
      - 3
 
-A pass that reads a class waits until that class's ``tlast`` beat has been accepted and its pipeline has drained. Pass B waits for both classes.
+A pass that reads a class waits until that class's ``tlast`` beat has been accepted and its pipeline has drained. Pass B waits for both classes. With ``pos_tready`` high, a B or KD pass raises ``fast_tready`` at most 1,048 cycles (one lane) or 536 cycles (two lanes) after the last ``tlast`` beat that it waits for.
 
 Kick and drift arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -310,7 +310,7 @@ Migration
 
 Both links carry one 256-bit flit per cycle at most, each an atom (a state word) or an end marker. Each sender holds a credit count that starts at zero after its reset and sends only while the count is above zero. A cycle with a credit signal high returns one credit.
 
-Our receive buffer holds four flits. After our reset and its clear sweep, the block grants four credits, one per cycle, and then one for every flit that it takes from the buffer. The network interface must likewise wait at least 16 cycles after its own reset ends before granting its first credit, because the two ends synchronise the shared ``rst_n`` separately and can leave reset up to two cycles apart. A credit pulse that reached our block while it was still in reset would be lost. The protocol model shows that three cycles of delay are the least that work at that skew, so 16 leaves a margin of 13. As the ends also enter reset up to two cycles apart, an end in reset ignores flits and credits that still come in, and credits granted before a reset are void at both ends.
+Our receive buffer holds four flits. After our reset and its clear sweep, the block grants four credits, one per cycle, the first at most 136 cycles after ``rst_n`` rises. It then grants one for every flit that it takes from the buffer. The network interface must likewise wait at least 16 cycles after its own reset ends before granting its first credit, because the two ends synchronise the shared ``rst_n`` separately and can leave reset up to two cycles apart. A credit pulse that reached our block while it was still in reset would be lost. The protocol model shows that three cycles of delay are the least that work at that skew, so 16 leaves a margin of 13. As the ends also enter reset up to two cycles apart, an end in reset ignores flits and credits that still come in, and credits granted before a reset are void at both ends.
 
 The network interface must take our flits from its buffer, and return their credits, whatever the state of its own sending. Otherwise ``UNLOAD`` can wait for credits while our buffer is full of arrivals that the interface cannot send.
 
@@ -329,7 +329,7 @@ Commands
 
 While the block is idle, ``COMMAND`` also starts two transfers without a run.
 
-* ``LOAD`` places arrivals as in step 2, without sending their positions, until the interface's end marker has been taken.
+* ``LOAD`` places arrivals as in step 2, without sending their positions, until the interface's end marker has been taken. The interface sends one end marker after the load's last arrival.
 * ``UNLOAD`` sends every atom's state word unchanged, in ascending slot order, frees each slot, and then sends an end marker.
 
 Arrivals still buffered when the block stops are placed by the next ``LOAD`` or by the next run's first release. A run loads nothing. A host loads the cell, runs, and unloads to read the final state. Velocities in the cell are whole-step values between runs.
@@ -353,12 +353,17 @@ Every node registers ``ring_in_valid`` and ``ring_in_data`` and sends them on in
    * - 6:0
      - register address
 
+An enumerate frame's header, and the data word of a write or of a read answered 2, pass on unchanged.
+
 Enumerate sets every node's number. Each node takes bits 4:0 of the data word as its number and sends the data word on incremented by one. After a ring reset a node has no number and passes reads and writes on unchanged until it is enumerated.
 
-A node answers a read or write for its number with status 2 while the core is in reset or in a clear sweep, and while its previous access is still crossing to the core. Otherwise:
+A node answers a read or write for its number with status 2 while the core is in reset or in a clear sweep. Otherwise the answer depends on whether the node's previous access is still crossing to the core, and on the one read value that the node can hold. An access keeps the node crossing for at most 16 ``ring_clk`` cycles from its header.
 
-* A write is answered 1. The core applies it within 16 ``ring_clk`` cycles.
-* A read is answered 1, with the register's value in the data word, when the node holds a value fetched for that address. The held value is then dropped. Otherwise the node starts fetching the address and answers 2, and the host repeats the read.
+* A write is answered 1 when the previous access is no longer crossing, and 2 while it is. The core applies a write answered 1 within 16 ``ring_clk`` cycles.
+* A read is answered 1, with the register's value in the data word, when the node holds a value fetched for that address. The held value is then dropped.
+* Any other read is answered 2. If the node holds no value and its previous access is no longer crossing, the read also starts a fetch of its address. A read that finds a value held for another address starts no fetch.
+
+The host repeats a read that is answered 2. A held value stays until a repeat of its read collects it, or until 1,024 ``ring_clk`` cycles after its fetch completed, when the node drops it. A host must therefore repeat a read within 1,024 ``ring_clk`` cycles of its previous attempt, or the fetch is lost and the read starts over. Writes never change the held value, so after a write to the held address the read that collects the value returns the register's value from before the write.
 
 A write reaches its register on the third ``clk`` edge after the ``ring_clk`` edge that samples its data word, and a fetch takes the register's value on the third ``clk`` edge after the edge that samples the read's header. The crossing is a two-flop synchroniser, so in silicon either can come one ``clk`` edge later when the two edges nearly coincide. A testbench that relies on these edges should keep its ``ring_clk`` edges at least 50 ps away from the ``clk`` edges.
 
@@ -381,11 +386,11 @@ Registers are 16 bits and sit in the core domain. Read-write registers reset to 
    * - 0x01
      - ``COMMAND``
      - write
-     - 1 run, 2 load, 3 unload, reads as zero
+     - 1 run, 2 load, 3 unload, other values ignored, reads as zero
    * - 0x02
      - ``LOG2K``
      - read-write
-     - bits 1:0, log2 k
+     - log2 k in bits 1:0, bits 15:2 read as zero
    * - 0x03
      - ``OUTER_STEPS``
      - read-write
@@ -393,7 +398,7 @@ Registers are 16 bits and sit in the core domain. Read-write registers reset to 
    * - 0x04
      - ``STATUS``
      - read, write one to clear bits 5:4
-     - bit 0 busy, bit 1 clearing, bits 3:2 activity (0 idle, 1 run, 2 load, 3 unload), bit 4 overflow, bit 5 write dropped
+     - bit 0 busy, bit 1 clearing, bits 3:2 activity (0 idle, 1 run, 2 load, 3 unload), bit 4 overflow, bit 5 write dropped, bits 15:6 zero. A ring read never returns bit 1 set, because the node answers not ready during a sweep.
    * - 0x05
      - ``STRAY_COUNT``
      - read, any write clears
@@ -401,11 +406,11 @@ Registers are 16 bits and sit in the core domain. Read-write registers reset to 
    * - 0x06
      - ``ATOM_COUNT``
      - read
-     - occupied slots
+     - occupied slots. Within an activity, the edge on which the count follows a placement or a departure is free.
    * - 0x07
      - ``STEP_COUNT``
      - read
-     - outer steps finished in the current or last run
+     - outer steps finished in the current or last run, each counted on the ``clk`` edge after the one that accepts the ``pos_tlast`` beat of its last pass
    * - 0x08 to 0x0D
      - ``CELL_LO_X``, ``CELL_HI_X``, ``CELL_LO_Y``, ``CELL_HI_Y``, ``CELL_LO_Z``, ``CELL_HI_Z``
      - read-write
@@ -441,11 +446,11 @@ For example, a load of 512 atoms into an empty cell followed by an unload gives 
 Resets
 ------
 
-``rst_n`` resets the core domain. The cell is then empty, every accumulator word is cleared by a 128-cycle sweep that follows the reset, the credit counts are zero and the registers hold zero. Atoms in the cell or on either link are lost, so the network interface, which shares ``rst_n``, must reset at the same time. A reset of one end alone is outside this specification. The reset is synchronised by two flops, so the block sees it two or three ``clk`` cycles after ``rst_n`` falls and leaves it two or three cycles after ``rst_n`` rises. From then on, and through the sweep, no force, position or migration port accepts or grants anything, and a ring access to the node is answered not ready. A beat accepted in the cycles before the reset is seen is lost with the rest of the cell.
+``rst_n`` resets the core domain. The cell is then empty, every accumulator word is cleared by a 128-cycle sweep that follows the reset, the credit counts are zero and the registers hold zero. Atoms in the cell or on either link are lost, so the network interface, which shares ``rst_n``, must reset at the same time. A reset of one end alone is outside this specification. The reset is synchronised by two flops, so the block sees it two or three ``clk`` cycles after ``rst_n`` falls and leaves it two or three cycles after ``rst_n`` rises. From then on, and through the sweep, no force, position or migration port accepts or grants anything, and a ring access to the node is answered not ready. Credits returned on ``mig_out_credit`` after the block has left reset are counted, during the sweep as well. A beat accepted in the cycles before the reset is seen is lost with the rest of the cell.
 
 A core reset also drops any read value that the ring node holds, so no read after the reset returns a value from before it. An atom or credit that reaches the block in the first cycles after ``rst_n`` rises, before the block has left reset, is ignored.
 
-``ring_rst_n`` resets the ring node, which loses its number and any access in flight. A write answered done before the reset may be lost. The core domain and its registers are not changed.
+``ring_rst_n`` resets the ring node, which loses its number, any access in flight and any read value that it holds. A write answered done before the reset may be lost. The core domain and its registers are not changed.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +470,7 @@ Both may be asserted together or alone, at any time. After either ends, the firs
 Where requests meet
 -------------------
 
-The table gives the outcome wherever two requests can meet on one slot, register or link in one cycle, or says that the order is free.
+The table gives the outcome wherever two requests can meet on one slot, register or link in one cycle, or on the read value that the ring node holds, or says that the order is free.
 
 .. list-table::
    :header-rows: 1
@@ -508,5 +513,11 @@ The table gives the outcome wherever two requests can meet on one slot, register
      - reads served, configuration writes dropped
    * - ring write and read of one register by the core
      - the core applies writes one at a time in ring order
+   * - two reads of one node in flight, repeated in turn
+     - the read that starts its fetch first is served first. The other is answered 2 until that value is collected or dropped, and starts its own fetch on its next attempt. While the host repeats both, each is answered 1 within a few attempts.
+   * - write between the attempts of a read
+     - the write is applied. A read whose fetch started before the write returns the value fetched before it, also where the write changes the register that the read names (a ``COMMAND`` write changes ``STATUS``).
+   * - write to the held address
+     - the write is applied and the held value stays as fetched, so the read that collects it returns the register's value from before the write
    * - atoms within a position step
      - order free

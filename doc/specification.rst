@@ -67,12 +67,12 @@ Passes
 
 The pass schedule, the kick and drift arithmetic and the leave test are given in the interface document (Passes). A run is P, then for each outer step one B and k - 1 KD passes, then K. Every inner step is one pass, so a step at two lanes takes 512 cycles plus the pipeline fill, and the boundary step adds migration.
 
-We keep velocities at half steps (leapfrog form). The closing fast half-kick of one inner step and the opening one of the next use the same forces, so they merge into the full fast kick of each pass. At an outer boundary the closing slow half-kick of one outer step and the opening one of the next merge the same way into the full slow kick of B. The first B of a run applies only the opening halves and K only the closing ones. Running B first in each outer step puts the slow kick at inner times 0, k, 2k and so on, where the RESPA method has it. The interface document's worked example (k = 4) shows the positions that follow.
+We keep velocities at half steps (leapfrog form). The closing fast half-kick of one inner step and the opening one of the next use the same forces, so they merge into the full fast kick of each pass. At an outer boundary the closing slow half-kick of one outer step and the opening one of the next merge the same way into the full slow kick of B. The first B of a run applies only the opening halves and K only the closing ones. A run of no outer steps (N = 0) is P and K, and since it opens no half-kick its K closes none. That K still reads and clears both classes' accumulators, so the force streams see the same deliveries as in any run, but it applies no kick and the velocities stay whole-step values. Running B first in each outer step puts the slow kick at inner times 0, k, 2k and so on, where the RESPA method has it. The interface document's worked example (k = 4) shows the positions that follow.
 
 Kick lane
 ~~~~~~~~~
 
-A lane walks the slots of its bank in ascending order. The state SRAM has one port, so each slot takes a read turn and a write turn, and the lane keeps several slots in flight to cover the SRAM latency and its own pipeline. For each slot it reads the accumulator words of the classes that the pass kicks and clears them through the register files' write ports in the same slot turn. A free slot gets its accumulators cleared but its state is not touched and no record is sent.
+A lane walks the slots of its bank in ascending order. The state SRAM has one port, so each slot takes a read turn and a write turn, and the lane keeps several slots in flight to cover the SRAM latency and its own pipeline. For each slot it reads the accumulator words of the classes that the pass kicks and clears them through the register files' write ports in the same slot turn. A free slot gets its accumulators cleared but its state is not touched and no record is sent. The K of an N = 0 run sets ``skip_kick`` in the pass configuration, and the lane then masks both classes' forces to zero after reading them, so the kick adds nothing.
 
 Per axis the lane forms the product of the atom's factor with the pre-scaled sum of the two classes' forces, so the kick rounds exactly once. The scale by 2^(e + 1) has only the few amounts that the passes use (0 to 4), so it is built as a sporadic shifter in the manner of the sporadic logarithmic shifter paper (Section III), as a small set of hard-wired shifts behind a multiplexer, not as a full barrel shifter.
 
@@ -158,6 +158,8 @@ Clocks, resets and modes
      - ``ring_node``
 
 The two clocks are asynchronous. A register access crosses from ``ring_node`` to ``regs`` by a four-phase request and acknowledge, each through a two-flop synchroniser, with the address and data held stable while the request is high. Each domain also sends its synchronised in-reset level to the other. The constraints bound every crossing with a maximum delay instead of cutting it.
+
+The ring node holds one fetched value at a time, for the read that fetched it. A repeat of that read collects it, and a 10-bit count drops it 1,024 ``ring_clk`` cycles after the fetch if no repeat comes. While a value is held, a read of another address is answered not ready and starts no fetch, and writes go through without touching the value. So two reads repeated in turn, or a read between writes, are each answered within a few attempts (interface document, Register ring).
 
 Both resets are synchronised in their own domain and used synchronously, since the scan flops have no asynchronous reset. Every clock gate's enable is the unit's busy term OR its domain's in-reset level, so a synchronous reset reaches every gated flop. The minimum lengths in the interface document follow from the synchronisers. A core reset must last until the ring node has seen it, which takes up to three ``ring_clk`` cycles (12 ns, 13 ``clk`` cycles) after the core synchroniser's two cycles, and we ask for 64 ``clk`` cycles (60 ns) to leave a wide margin. A ring reset of 16 ``ring_clk`` cycles is seen by the core within three ``clk`` cycles.
 
@@ -403,11 +405,11 @@ The reference model (``model/pamplonita_model.py``) is written from the interfac
    * - ``reset_ports``
      - both resets together at their minimum lengths while both force streams are inside a step, with the first-cycle accesses of ``reset_traffic`` on the links and the force stream, the first enumerate and a read during the sweep (not ready, then the reset value), then a full load, run and unload
    * - ``collisions``
-     - directed, on 40 atoms that the testbench loads and checks itself: same-slot packets one, two and three cycles apart and on both streams in one cycle, with sums that wrap, checked in the velocities after K; next-step packets offered during K (never taken); a read and a clear of ``STRAY_COUNT`` timed against ``clk`` inside a stray flood, checked exactly, with at least one stray counted on the edge of the clear; an unload with two credits returned one to six cycles after their flits, at least one credit counted as another is spent, and the credit count checked exactly with returns stopped
+     - a run of N = 0 on four atoms loaded into slots 0 to 3 (k = 1, every factor 4096, atom 0 at velocity x = -759), with one fast packet of force (2, 2, 2) per atom and a slow null beat, which fails if ``UNLOAD`` returns any state word changed. Then a directed run of N = 1 at k = 1 on 40 atoms that the testbench loads and checks itself: same-slot packets one, two and three cycles apart and on both streams in one cycle, with sums that wrap, checked in the velocities after B's half kick and in B's position step; packets of B's step offered while B reads (taken after it, and checked in K's half kick) and packets offered after the last step (never taken); a read and a clear of ``STRAY_COUNT`` timed against ``clk`` inside a stray flood, checked exactly, with at least one stray counted on the edge of the clear; an unload with two credits returned one to six cycles after their flits, at least one credit counted as another is spent, and the credit count checked exactly with returns stopped
    * - ``corners``
      - a marker packet to the first slot of a pass, packets offered while ``tready`` is low and between runs, ``STRAY_COUNT`` saturation and clear, an N = 0 run
    * - ``ring``
-     - enumeration, frames for other nodes, not-ready answers and retries, back-to-back writes, dropped configuration writes during a run, a ring reset in mid-access
+     - enumeration, frames for other nodes, not-ready answers and retries, back-to-back writes, dropped configuration writes during a run, a ring reset in mid-access. Reads of ``FACTOR_2`` and ``FACTOR_11`` in turn, a header every 2 to 16 ``ring_clk`` cycles, and a read of ``FACTOR_2`` between writes to a ``CELL_LO`` or ``CELL_HI`` register, a frame every 6, 9 and 12 cycles, each read sent again until it is done. Fails unless every read is answered done with its register's value within four attempts. Then the held value: a read of another address while it is held (not ready, after which the held read returns its own value), a write while it is held (applied), a write to the held address (the held read returns the value from before the write), and an abandoned read, which must hold off a read of another address until 1,024 to 1,064 ``ring_clk`` cycles after it
    * - ``counts``
      - 240 atoms with heavy migration, up to 90 arrivals and at least 40 leavers at each boundary, in runs at k = 1, 2, 4 and 8, with the counts cleared while idle and writes to them dropped during a run; timed fetches and dropped clears of ``LEAVE_COUNT`` through unloads of a full cell, and of ``ARRIVE_COUNT`` against single arrivals in a seven-boundary run; a ring reset alone in an unload and while idle, which must leave the counts alone; core resets in an unload and in a load, with a read in the first ring cycle after (not ready) and the next load and unload counted from zero; 128 loads and unloads of a full cell, through 0xFFFF to zero. Fails unless a fetch of each count met a counted event on its edge and another came on the edge after one, and a dropped clear met one. The scripted cases of the other runs also check both counts, and ``ATOM_COUNT`` against them, after each load, run and unload.
 
@@ -423,4 +425,4 @@ RTL freeze
 
 The RTL is frozen as it stood for run 05, the first ``make signoff`` from a clean checkout (runs/, run 05). From then on, a change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, and the change and its reason are recorded in runs/. The outline is fixed with it at 183.924 x 141.480 um, and two goals of the sign-off configuration hold it there. The flow, the constraints and the placement inside the outline may still change, and ``make signoff`` rebuilds the block from them.
 
-Release 1.3 took release 1.2's patched sources into ``rtl/``, ``tb/`` and ``model/``, byte for byte as release 1.2's ``make eco-sources`` wrote them, and the reason is recorded in runs/ (runs, run 25). ``make signoff`` builds release 1.3 alone. Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits (ab721a4, 3f2a914 and 1c70888).
+Release 1.3 took release 1.2's patched sources into ``rtl/``, ``tb/`` and ``model/``, byte for byte as release 1.2's ``make eco-sources`` wrote them, and the reason is recorded in runs/ (runs, run 25). Release 1.4 changes ``sequencer``, ``kick_lane``, ``pamplonita_pkg`` and ``ring_node`` for two faults that failing tests showed, a run of N = 0 that half-kicked every velocity and ring reads that were never answered done, and the reasons are recorded in runs/ (runs, run 27). ``make signoff`` builds release 1.4 alone. Releases 1.0, 1.1, 1.2 and 1.3 are rebuilt from their own commits (ab721a4, 3f2a914, 1c70888 and e133506).

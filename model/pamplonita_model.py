@@ -331,7 +331,7 @@ class Cell:
         return flits
 
     def run(self, fast_source, slow_source, trace):
-        """One run of P, N x (B, (k - 1) x KD), K.
+        """One run of P, N x (B, (k - 1) x KD), K. With N = 0, K applies no kick.
 
         fast_source(positions) and slow_source(positions) return the packets of one delivery
         computed from a step's sent records. trace receives positions(records) and
@@ -379,4 +379,9 @@ class Cell:
                     self.deliver(SLOW, slow_source(records))
             self.step_count += 1
 
-        self.kick_pass(FAST_HALF, slow["half"], drift=False, leave_test=False)
+        # A run of no outer steps opened no half kick, so K only reads and clears the sums
+        if outer_steps == 0:
+            self.clear(FAST)
+            self.clear(SLOW)
+        else:
+            self.kick_pass(FAST_HALF, slow["half"], drift=False, leave_test=False)

@@ -185,15 +185,31 @@ def test_slow_kick_scales_with_k():
     assert changes[2] == 4 * changes[0]
 
 
-def test_half_kicks_close_the_run():
-    # N = 0: P then K, which applies half kicks and no drift
+def test_run_of_no_outer_steps_kicks_nothing():
+    # N = 0: P then K, which clears both classes' sums and changes no velocity
     cell = one_atom_cell(factor=4096, log2k=3, outer_steps=0, position=(5, 6, 7), velocity=(1, 2, 3))
     trace = Trace()
     cell.run(constant_source((2, 0, 0)), constant_source((1, 0, 0)), trace)
     assert len(trace.steps) == 1
     assert pm.state_position(cell.words[0]) == [5, 6, 7]
-    # fast half: 4096 * 2 / 8192 = 1; slow half at k = 8: 4096 * 1 * 8 / 8192 = 4
-    assert pm.state_velocity(cell.words[0]) == [1 + 1 + 4, 2, 3]
+    assert pm.state_velocity(cell.words[0]) == [1, 2, 3]
+    assert cell.sums[pm.FAST][0] == [0, 0, 0]
+    assert cell.sums[pm.SLOW][0] == [0, 0, 0]
+
+
+def test_k_closes_with_half_kicks():
+    # N = 1 at k = 8 with the fast forces only in P's delivery: B's half kick and K's half kick
+    # see different sums, so K's is the slow half alone
+    cell = one_atom_cell(factor=4096, log2k=3, outer_steps=1, position=(5, 6, 7), velocity=(1, 2, 3))
+    calls = []
+
+    def fast(records):
+        calls.append(1)
+        return constant_source((2, 0, 0))(records) if len(calls) == 1 else null_source(records)
+
+    cell.run(fast, constant_source((1, 0, 0)), Trace())
+    # B: fast half 1 and slow half 4; K: slow half 4 on the sum delivered after the last KD
+    assert pm.state_velocity(cell.words[0])[0] == 1 + 1 + 4 + 4
 
 
 def test_sums_cleared_after_each_pass():

@@ -1613,8 +1613,9 @@ module pamplonita_tb;
   endtask
 
   // Directed collisions. The testbench loads atoms of its own into an empty cell, where atom i takes
-  // slot i, and runs P and K (N = 0, k = 1) with planned packets. K applies half of each class's sum,
-  // so every velocity must come out as v + RNA(s * (F_fast + F_slow) / 2^13).
+  // slot i, and runs P, one B and K (N = 1, k = 1) with planned packets in P's step. B applies half of
+  // each class's sum, so every velocity must come out as v + RNA(s * (F_fast + F_slow) / 2^13), and
+  // K adds half of the few fast packets of B's step. The cell bounds are zero, so no atom leaves.
 
   function automatic logic [47:0] random_force();
     return {16'($urandom), 16'($urandom), 16'($urandom)};
@@ -1688,6 +1689,7 @@ module pamplonita_tb;
     longint fast_planned;
     longint start;
     longint received;
+    logic [20:0] next_sum [3];
     for (int index = 0; index < 16; index++) begin
       factors[index] = 16'($urandom);
       write_register(REG_FACTOR_0 + 7'(index), factors[index]);
@@ -1709,23 +1711,27 @@ module pamplonita_tb;
       end
     end
     network_flits[DIRECTED_ATOMS] = 256'd1 << 200;
-    network_count = DIRECTED_ATOMS + 1;
-    step_total = 1;
+    network_flits[DIRECTED_ATOMS + 1] = 256'd1 << 200;
+    network_count = DIRECTED_ATOMS + 2;
+    step_total = 2;
     step_sizes[0] = DIRECTED_ATOMS;
     step_start[0] = 0;
+    step_sizes[1] = DIRECTED_ATOMS;
+    step_start[1] = DIRECTED_ATOMS;
     step_index = 0;
     mig_index = 0;
     ni_in_index = 0;
-    expected_flit_count = 0;
+    expected_flits[0] = 256'd1 << 200;
+    expected_flit_count = 1;
     arrival_key.delete();
     stray_cycles.delete();
     write_register(REG_COMMAND, 16'd2);
     wait_idle("directed load");
     expect_register(REG_ATOM_COUNT, 16'(DIRECTED_ATOMS), "directed load");
 
-    // run P and K
+    // run P, B and K
     write_register(REG_LOG2K, 16'd0);
-    write_register(REG_OUTER_STEPS, 16'd0);
+    write_register(REG_OUTER_STEPS, 16'd1);
     run_mode = MODE_DIRECTED;
     run_k = 1;
     run_step = 0;
@@ -1735,9 +1741,35 @@ module pamplonita_tb;
     start = cycle;
     while (step_index < 1 && cycle - start < 20000) wait_cycles(8);
     directed_plan();
+
+    // B's kick and drift, and its position step
+    for (int slot = 0; slot < DIRECTED_ATOMS; slot++) begin
+      logic [255:0] word;
+      logic [15:0] factor;
+      word = directed_atom[slot];
+      factor = factors[word[195:192]];
+      for (int axis = 0; axis < 3; axis++) begin
+        word[96 + 32 * axis +: 32] = directed_kick(word[96 + 32 * axis +: 32], factor, directed_sum[0][slot][axis],
+                                                   directed_sum[1][slot][axis]);
+        word[32 * axis +: 32] = word[32 * axis +: 32] + word[96 + 32 * axis +: 32];
+      end
+      directed_atom[slot] = word;
+      expected_records[DIRECTED_ATOMS + slot] = {1'b1, 14'd0, 9'(slot), word[199:192], word[95:0]};
+    end
+
+    // B's step, whose packets are offered while B reads and clears both classes and must wait, then
+    // packets of the next run, which must wait for it
+    for (int axis = 0; axis < 3; axis++) next_sum[axis] = 21'd0;
+    for (int index = 0; index < 3; index++) begin
+      logic [47:0] force_xyz;
+      force_xyz = random_force();
+      push_beat(0, force_word(9'd3, force_xyz, 6'd0, 1'b0), 1'b0);
+      for (int axis = 0; axis < 3; axis++) next_sum[axis] += 21'($signed(force_xyz[16 * axis +: 16]));
+    end
+    push_beat(0, null_packet(32'h0B), 1'b1);
+    push_beat(1, null_packet(32'h0B), 1'b1);
     fast_planned = beats_accepted[0] + fast_queue.size();
-    // next-step packets offered while K reads and clears both classes must wait
-    for (int index = 0; index < 3; index++) push_beat(0, force_word(9'd3, random_force(), 6'd0, 1'b0), 1'b0);
+    for (int index = 0; index < 2; index++) push_beat(0, force_word(9'd3, random_force(), 6'd0, 1'b0), 1'b0);
 
     // a timed read and a timed clear of STRAY_COUNT inside the stray flood
     while (stray_cycles.size() == 0 && cycle - start < 20000) wait_cycles(1);
@@ -1754,25 +1786,19 @@ module pamplonita_tb;
     expect_register(REG_STRAY_COUNT, 16'(expected), "strays counted on and after the clear");
     $display("collisions: STRAY_COUNT read at cycle %0d, cleared at cycle %0d with %0d strays on that edge", fetched,
              cleared, strays_counted(cleared, cleared));
-    if (step_index != 1) fail($sformatf("directed run sent %0d position steps, expected 1", step_index));
+    if (step_index != 2) fail($sformatf("directed run sent %0d position steps, expected 2", step_index));
     if (beats_accepted[0] != fast_planned) begin
       fail($sformatf("%0d fast beats accepted, expected %0d", beats_accepted[0], fast_planned));
     end
 
     // unload with two credits, returned one to six cycles after their flits
-    for (int slot = 0; slot < DIRECTED_ATOMS; slot++) begin
-      logic [255:0] word;
-      logic [15:0] factor;
-      word = directed_atom[slot];
-      factor = factors[word[195:192]];
-      for (int axis = 0; axis < 3; axis++) begin
-        word[96 + 32 * axis +: 32] = directed_kick(word[96 + 32 * axis +: 32], factor, directed_sum[0][slot][axis],
-                                                   directed_sum[1][slot][axis]);
-      end
-      expected_flits[slot] = word;
+    for (int slot = 0; slot < DIRECTED_ATOMS; slot++) expected_flits[1 + slot] = directed_atom[slot];
+    for (int axis = 0; axis < 3; axis++) begin
+      expected_flits[4][96 + 32 * axis +: 32] = directed_kick(directed_atom[3][96 + 32 * axis +: 32],
+                                                              factors[directed_atom[3][195:192]], next_sum[axis], 21'd0);
     end
-    expected_flits[DIRECTED_ATOMS] = 256'd1 << 200;
-    expected_flit_count = DIRECTED_ATOMS + 1;
+    expected_flits[DIRECTED_ATOMS + 1] = 256'd1 << 200;
+    expected_flit_count = DIRECTED_ATOMS + 2;
     ni_out_drain_varied = 1'b1;
     received = mig_received;
     write_register(REG_COMMAND, 16'd3);
@@ -1791,6 +1817,69 @@ module pamplonita_tb;
       fail($sformatf("directed unload: %0d of %0d flits seen", mig_index, expected_flit_count));
     end
     expect_register(REG_ATOM_COUNT, 16'h0000, "directed unload");
+    flush_sources();
+  endtask
+
+  // A run of N = 0 on four loaded atoms with forces on both classes. It has no B, so K must leave
+  // every atom as loaded (atom 0 has velocity x = -759, which a half kick would make -758).
+  task automatic test_no_outer_steps();
+    int failures;
+    longint start;
+    write_register(REG_LOG2K, 16'd0);
+    write_register(REG_OUTER_STEPS, 16'd0);
+    for (int index = 0; index < 6; index++) write_register(REG_CELL_LO_X + 7'(index), 16'h0000);
+    for (int index = 0; index < 16; index++) write_register(REG_FACTOR_0 + 7'(index), 16'd4096);
+
+    // load slots 0 to 3
+    case_name = "no outer steps";
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [95:0] position;
+      logic [95:0] velocity;
+      position = {32'(slot * 3 + 3), 32'(slot * 3 + 2), 32'(slot * 3 + 1) << 16};
+      velocity = {-32'(slot + 2), 32'(slot * 5 + 7), slot == 0 ? -32'd759 : 32'(slot * 100)};
+      network_flits[slot] = {16'h0A70, 32'(slot), 7'd0, 1'b0, 8'd0, velocity, position};
+      expected_records[slot] = {1'b1, 14'd0, 9'(slot), 8'd0, position};
+      expected_flits[slot] = network_flits[slot];
+    end
+    network_flits[4] = 256'd1 << 200;
+    network_count = 5;
+    step_total = 1;
+    step_sizes[0] = 4;
+    step_start[0] = 0;
+    step_index = 0;
+    mig_index = 0;
+    ni_in_index = 0;
+    expected_flit_count = 0;
+    arrival_key.delete();
+    write_register(REG_COMMAND, 16'd2);
+    wait_idle("load for a run of N = 0");
+
+    // P and K, with one fast packet per atom and a slow null beat
+    run_mode = MODE_DIRECTED;
+    run_k = 1;
+    run_step = 0;
+    run_start_cycle = cycle;
+    in_run = 1'b1;
+    write_register(REG_COMMAND, 16'd1);
+    start = cycle;
+    while (step_index < 1 && cycle - start < 20000) wait_cycles(8);
+    for (int slot = 0; slot < 4; slot++) push_beat(0, force_word(9'(slot), {16'd2, 16'd2, 16'd2}, 6'd0, 1'b0), slot == 3);
+    push_beat(1, null_packet(32'h0), 1'b1);
+    wait_idle("run of N = 0");
+    in_run = 1'b0;
+    if (step_index != 1) fail($sformatf("run of N = 0 sent %0d position steps, expected 1", step_index));
+
+    // every atom unloads as loaded
+    failures = errors;
+    expected_flits[4] = 256'd1 << 200;
+    expected_flit_count = 5;
+    write_register(REG_COMMAND, 16'd3);
+    wait_idle("unload after a run of N = 0");
+    wait_cycles(8);
+    if (mig_index != expected_flit_count) begin
+      fail($sformatf("unload after a run of N = 0: %0d of %0d flits seen", mig_index, expected_flit_count));
+    end
+    if (errors != failures) fail("a run of N = 0 changed the atoms' state words");
     flush_sources();
   endtask
 
@@ -1847,6 +1936,212 @@ module pamplonita_tb;
     expect_register(REG_LOG2K, 16'h0003, "LOG2K width");
     ring_write(REG_FACTOR_0 + 7'd7, 16'h0000, not_ready);
     play_case("ring");
+    test_ring_reads();
+  endtask
+
+  // Interleaved ring accesses
+
+  localparam int READ_ATTEMPTS = 4;
+  localparam int HOLD_RING_CYCLES = 1024;
+  localparam logic [6:0] REG_FACTOR_2 = REG_FACTOR_0 + 7'd2;
+  localparam logic [6:0] REG_FACTOR_11 = REG_FACTOR_0 + 7'd11;
+
+  // Two accesses of this node in turn, a header every spacing ring cycles on the master's own
+  // schedule. Access 0 is a read, sent again until it is answered done. With stream clear, access 1
+  // is a read handled the same way; with stream set, it is a write sent at every turn of its own,
+  // with a new value each time, until the read is done. value_b is then the last value written.
+  task automatic ring_interleave(input logic [15:0] header_a, input logic [15:0] header_b, input logic [15:0] data_b,
+                                 input int spacing, input bit stream, output int attempts_a, output int attempts_b,
+                                 output logic [15:0] value_a, output logic [15:0] value_b, output int writes_done);
+    logic [15:0] header [2];
+    logic [15:0] data [2];
+    logic [15:0] value [2];
+    int attempts [2];
+    bit done [2];
+    int sent [$];
+    logic [15:0] sent_data [$];
+    int turn;
+    int tick;
+    bit send;
+    bit data_next;
+    logic [15:0] data_word;
+    header[0] = header_a;
+    header[1] = header_b;
+    data[0] = 16'h0;
+    data[1] = data_b;
+    done = '{default: 1'b0};
+    attempts = '{default: 0};
+    value = '{default: 16'h0};
+    writes_done = 0;
+    data_next = 1'b0;
+    data_word = 16'h0;
+    tick = 0;
+    ring_return.delete();
+    // Frames still on the ring at the time limit are collected before the task returns.
+    while (((!done[0] || (!stream && !done[1])) && tick < 64 * spacing || sent.size() > 0 || data_next)
+           && tick < 64 * spacing + 64) begin
+      @(negedge ring_clk);
+
+      // answers
+      while (ring_return.size() >= 2 && sent.size() > 0) begin
+        logic [15:0] answer;
+        logic [15:0] answer_data;
+        logic [15:0] frame_data;
+        int which;
+        answer = ring_return.pop_front();
+        answer_data = ring_return.pop_front();
+        which = sent.pop_front();
+        frame_data = sent_data.pop_front();
+        if (answer[15:14] != header[which][15:14] || answer[11:0] != header[which][11:0]) begin
+          fail($sformatf("interleaved frame %h came back as %h", header[which], answer));
+        end
+        if (answer[13:12] == 2'd1) begin
+          done[which] = 1'b1;
+          value[which] = stream && which == 1 ? frame_data : answer_data;
+          if (stream && which == 1) writes_done++;
+        end else if (answer[13:12] != 2'd2) begin
+          fail($sformatf("interleaved access %h answered status %0d", header[which], answer[13:12]));
+        end
+      end
+
+      // next word
+      turn = (tick / spacing) % 2;
+      send = tick % spacing == 0 && tick < 64 * spacing && !done[0];
+      if (turn == 1 && !stream) send = tick % spacing == 0 && tick < 64 * spacing && !done[1];
+      if (data_next) begin
+        ring_in_data = data_word;
+        data_next = 1'b0;
+      end else if (send) begin
+        data_word = stream && turn == 1 ? data[1] + 16'(attempts[1]) : data[turn];
+        ring_in_valid = 1'b1;
+        ring_in_data = header[turn];
+        data_next = 1'b1;
+        sent.push_back(turn);
+        sent_data.push_back(data_word);
+        attempts[turn]++;
+      end else begin
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+      end
+      tick++;
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    if (sent.size() > 0) fail($sformatf("%0d interleaved frames did not come back", sent.size()));
+    if (!done[0] || (!stream && !done[1])) begin
+      fail($sformatf("interleaved accesses %h and %h, a frame every %0d ring cycles: not done after %0d and %0d attempts",
+                     header[0], header[1], spacing, attempts[0], attempts[1]));
+    end
+    attempts_a = attempts[0];
+    attempts_b = attempts[1];
+    value_a = value[0];
+    value_b = value[1];
+  endtask
+
+  // Reads of two registers in turn, and a read between writes, each read done within READ_ATTEMPTS
+  // attempts; then the edges of the held value: a read of another address waits for it, a write leaves
+  // it alone, and an abandoned one is dropped after HOLD_RING_CYCLES ring cycles.
+  task automatic test_ring_reads();
+    logic [15:0] read_a;
+    logic [15:0] value [2];
+    logic [15:0] answer;
+    logic [15:0] answer_data;
+    int attempts [2];
+    int most_attempts;
+    int writes_done;
+    int not_ready;
+    realtime fetched;
+    realtime collected;
+    write_register(REG_FACTOR_2, 16'h2A5C);
+    write_register(REG_FACTOR_11, 16'hB1E7);
+
+    // two reads in turn
+    read_a = ring_header(0, REG_FACTOR_2);
+    most_attempts = 0;
+    for (int spacing = 2; spacing <= 16; spacing++) begin
+      ring_interleave(read_a, ring_header(0, REG_FACTOR_11), 16'h0, spacing, 1'b0, attempts[0], attempts[1], value[0],
+                      value[1], writes_done);
+      most_attempts = attempts[0] > most_attempts ? attempts[0] : most_attempts;
+      most_attempts = attempts[1] > most_attempts ? attempts[1] : most_attempts;
+      if (attempts[0] > READ_ATTEMPTS || attempts[1] > READ_ATTEMPTS) begin
+        fail($sformatf("reads of FACTOR_2 and FACTOR_11 in turn, a frame every %0d ring cycles: %0d and %0d attempts",
+                       spacing, attempts[0], attempts[1]));
+      end else if (value[0] !== 16'h2A5C || value[1] !== 16'hB1E7) begin
+        fail($sformatf("reads of FACTOR_2 and FACTOR_11 in turn, a frame every %0d ring cycles: read %h and %h",
+                       spacing, value[0], value[1]));
+      end
+    end
+
+    // a read between writes
+    for (int turn = 0; turn < 3; turn++) begin
+      logic [6:0] target;
+      int spacing;
+      spacing = 6 + 3 * turn;
+      target = REG_CELL_LO_X + 7'(2 * turn + turn % 2);
+      ring_interleave(read_a, ring_header(1, target), 16'(16'h4100 * (turn + 1)), spacing, 1'b1, attempts[0], attempts[1],
+                      value[0], value[1], writes_done);
+      most_attempts = attempts[0] > most_attempts ? attempts[0] : most_attempts;
+      if (attempts[0] > READ_ATTEMPTS || value[0] !== 16'h2A5C) begin
+        fail($sformatf("read of FACTOR_2 between writes to %h, a frame every %0d ring cycles: %0d attempts, read %h",
+                       target, spacing, attempts[0], value[0]));
+      end
+      if (writes_done == 0) fail($sformatf("no write to %h done between reads of FACTOR_2", target));
+      else expect_register(target, value[1], "last write done between reads");
+    end
+
+    // a read of another address waits for the held value and starts no fetch
+    ring_frame(read_a, 16'h0, answer, answer_data);
+    if (answer[13:12] != 2'd2) fail($sformatf("first read of FACTOR_2 answered status %0d", answer[13:12]));
+    repeat (20) @(posedge ring_clk);
+    ring_frame(ring_header(0, REG_FACTOR_11), 16'h0, answer, answer_data);
+    if (answer[13:12] != 2'd2) fail("read of FACTOR_11 while FACTOR_2 is held was answered done");
+    repeat (20) @(posedge ring_clk);
+    ring_frame(read_a, 16'h0, answer, answer_data);
+    if (answer[13:12] != 2'd1 || answer_data !== 16'h2A5C) begin
+      fail($sformatf("held read of FACTOR_2 after a read of FACTOR_11: status %0d, value %h", answer[13:12], answer_data));
+    end
+
+    // a write while a value is held is applied, and one to the held address leaves the value as fetched
+    ring_frame(read_a, 16'h0, answer, answer_data);
+    if (answer[13:12] != 2'd2) fail($sformatf("read of FACTOR_2 before the writes answered status %0d", answer[13:12]));
+    repeat (20) @(posedge ring_clk);
+    ring_frame(ring_header(1, REG_CELL_LO_X + 7'd1), 16'h5A5A, answer, answer_data);
+    if (answer[13:12] != 2'd1) fail($sformatf("write to CELL_HI_X while a value is held answered status %0d", answer[13:12]));
+    repeat (20) @(posedge ring_clk);
+    ring_frame(ring_header(1, REG_FACTOR_2), 16'h2A5D, answer, answer_data);
+    if (answer[13:12] != 2'd1) fail($sformatf("write to the held FACTOR_2 answered status %0d", answer[13:12]));
+    repeat (20) @(posedge ring_clk);
+    ring_frame(read_a, 16'h0, answer, answer_data);
+    if (answer[13:12] != 2'd1 || answer_data !== 16'h2A5C) begin
+      fail($sformatf("held read of FACTOR_2 after a write to it: status %0d, value %h, expected %h as fetched",
+                     answer[13:12], answer_data, 16'h2A5C));
+    end
+    expect_register(REG_FACTOR_2, 16'h2A5D, "FACTOR_2 written while held");
+    expect_register(REG_CELL_LO_X + 7'd1, 16'h5A5A, "CELL_HI_X written while a value was held");
+
+    // an abandoned read holds the node for HOLD_RING_CYCLES ring cycles
+    ring_frame(read_a, 16'h0, answer, answer_data);
+    fetched = $realtime;
+    collected = 0.0;
+    for (int attempt = 0; attempt < 400 && collected == 0.0; attempt++) begin
+      ring_frame(ring_header(0, REG_FACTOR_11), 16'h0, answer, answer_data);
+      if (answer[13:12] == 2'd1) begin
+        collected = $realtime;
+        if (answer_data !== 16'hB1E7) fail($sformatf("FACTOR_11 read %h after the hold ended", answer_data));
+      end
+    end
+    if (collected == 0.0) begin
+      fail("read of FACTOR_11 not done after an abandoned read of FACTOR_2");
+    end else if (collected - fetched < HOLD_RING_CYCLES * 4.0 || collected - fetched > (HOLD_RING_CYCLES + 40) * 4.0) begin
+      fail($sformatf("read of FACTOR_11 done %0d ring cycles after an abandoned read of FACTOR_2, expected %0d to %0d",
+                     int'((collected - fetched) / 4.0), HOLD_RING_CYCLES, HOLD_RING_CYCLES + 40));
+    end
+    $display("ring reads: at most %0d attempts a read; FACTOR_11 done %0d ring cycles after an abandoned read",
+             most_attempts, int'((collected - fetched) / 4.0));
+    ring_read(REG_FACTOR_2, value[0], not_ready);
+    if (not_ready == 0 || value[0] !== 16'h2A5D) begin
+      fail($sformatf("FACTOR_2 after its held value was dropped: %0d not ready, read %h", not_ready, value[0]));
+    end
   endtask
 
   // Migration counts
@@ -2301,7 +2596,10 @@ module pamplonita_tb;
       "ring": test_ring();
       "exodus": test_exodus();
       "reset_ports": test_reset_ports();
-      "collisions": test_collisions();
+      "collisions": begin
+        test_no_outer_steps();
+        test_collisions();
+      end
       "counts": test_counts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
