@@ -99,12 +99,17 @@ for {set round 1} {$round <= 5} {incr round} {
       }
     }
   } else {
-    set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1]
-    lappend ends {*}[find_timing_paths -path_delay min -from [get_ports scan_in*] -slack_max $scan_in_margin \
-      -group_path_count 20 -endpoint_path_count 1]
-    foreach path_end $ends {
-      set why "hold [format %.1f [expr {1000 * [get_property $path_end slack]}]] ps"
-      foreach cell [lrange [path_cells $path_end] 0 end-1] {
+    # A search frees the path ends of the search before it, so each is read out before the next starts
+    set targets {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+      lappend targets "hold [format %.1f [expr {1000 * [get_property $path_end slack]}]] ps" [lrange [path_cells $path_end] 0 end-1]
+    }
+    foreach path_end [find_timing_paths -path_delay min -from [get_ports scan_in*] -slack_max $scan_in_margin \
+                        -group_path_count 20 -endpoint_path_count 1] {
+      lappend targets "hold [format %.1f [expr {1000 * [get_property $path_end slack]}]] ps" [lrange [path_cells $path_end] 0 end-1]
+    }
+    foreach {why cells} $targets {
+      foreach cell $cells {
         set master [get_property [get_cells $cell] ref_name]
         incr swaps [swap $cell [twin $master R] $why]
       }
