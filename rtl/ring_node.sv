@@ -204,8 +204,9 @@ module ring_node (
     end
   end
 
+  // Reset as well, since the ring chain may end on it and scan_out must be known in reset
   always_ff @(posedge clk) begin
-    if (fetch_complete) begin
+    if (reset || fetch_complete) begin
       held_age <= '0;
     end else if (held_valid) begin
       held_age <= held_age + 1'b1;
