@@ -1,11 +1,11 @@
 # pamplonita functional mode (ps, fF)
 # Written by flow/views_sdc_write.tcl from pamplonita_func.sdc, for the layout of flow variant eco
-# whose netlist pamplonita.v has sha256 3de5ccf9cd4764bb1da9f8d55dd66c96b7c7a147e088e000696cc2fff889f3a8.
+# whose netlist pamplonita.v has sha256 d9040c2ad4956d641e8f1bfb113bbe99a609d259632e4a097c804cacba1fb5f0.
 # Port delays count from the clock edge at the clock port, as resolved on that layout's tree: -max at SS
 # and -min at FF, rounded outwards to 0.1 ps. Each figure is exact at its own corner only, because the tree's
 # arrival differs between SS and FF. The budgets count from a register near the mean clock arrival:
-#   clk: mean arrival 238.3 ps at SS and 137.8 ps at FF, register g_one_lane.u_lane0.upper[3][32]$_DFF_P_/CLK at SS and u_egress.g_entry[0].data[55]$_DFF_P_/CLK at FF
-#   ring_clk: mean arrival 61.9 ps at SS and 36.3 ps at FF, register u_ring_node.ring_out_data[15]$_DFF_P_/CLK at SS and u_ring_node.u_acknowledge_sync.stage1$_DFF_P_/CLK at FF
+#   clk: mean arrival 238.1 ps at SS and 137.1 ps at FF, register u_ingress_fast.packet_force[18]$_DFF_P_/CLK at SS and u_slot_map.free_slots[327]$_SDFF_PN1_/CLK at FF
+#   ring_clk: mean arrival 65.7 ps at SS and 38.9 ps at FF, register u_ring_node.held_age[6]$_SDFFE_PP0P_/CLK at SS and u_ring_node.held_data[13]$_DFFE_PP_/CLK at FF
 
 # Core clock
 create_clock -name clk -period 941 [get_ports clk]
@@ -45,37 +45,37 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # Force and position streams
 set stream_inputs [get_ports {fast_tvalid fast_tlast fast_tdata[*] slow_tvalid slow_tlast slow_tdata[*] pos_tready}]
 set stream_outputs [get_ports {fast_tready slow_tready pos_tvalid pos_tlast pos_tdata[*]}]
-set_input_delay -clock clk -max 635.1 $stream_inputs
-set_input_delay -clock clk -min 127.0 $stream_inputs
-set_output_delay -clock clk -max 117.0 $stream_outputs
-set_output_delay -clock clk -min -127.1 $stream_outputs
+set_input_delay -clock clk -max 633.5 $stream_inputs
+set_input_delay -clock clk -min 126.8 $stream_inputs
+set_output_delay -clock clk -max 118.6 $stream_outputs
+set_output_delay -clock clk -min -126.9 $stream_outputs
 
 # Migration links
 set link_inputs [get_ports {mig_out_credit mig_in_valid mig_in_data[*]}]
 set link_outputs [get_ports {mig_out_valid mig_out_data[*] mig_in_credit}]
-set_input_delay -clock clk -max 777.1 $link_inputs
-set_input_delay -clock clk -min 127.0 $link_inputs
-set_output_delay -clock clk -max 259.0 $link_outputs
-set_output_delay -clock clk -min -127.1 $link_outputs
+set_input_delay -clock clk -max 775.5 $link_inputs
+set_input_delay -clock clk -min 126.8 $link_inputs
+set_output_delay -clock clk -max 260.6 $link_outputs
+set_output_delay -clock clk -min -126.9 $link_outputs
 
 # Register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
-set_input_delay -clock ring_clk -max 2068.1 $ring_inputs
-set_input_delay -clock ring_clk -min 33.1 $ring_inputs
-set_output_delay -clock ring_clk -max 1932.0 $ring_outputs
-set_output_delay -clock ring_clk -min -33.2 $ring_outputs
+set_input_delay -clock ring_clk -max 2072.3 $ring_inputs
+set_input_delay -clock ring_clk -min 35.5 $ring_inputs
+set_output_delay -clock ring_clk -max 1927.8 $ring_outputs
+set_output_delay -clock ring_clk -min -35.6 $ring_outputs
 
 # Scan ports
 # They carry only shift data, which shift mode times. Here a small outside delay keeps the chain ends checked against their clock.
-set_input_delay -clock clk -max 359.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -min 127.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -max -159.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -min -127.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock ring_clk -max 168.1 [get_ports {scan_in[8]}]
-set_input_delay -clock ring_clk -min 33.1 [get_ports {scan_in[8]}]
-set_output_delay -clock ring_clk -max 32.0 [get_ports {scan_out[8]}]
-set_output_delay -clock ring_clk -min -33.2 [get_ports {scan_out[8]}]
+set_input_delay -clock clk -max 357.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -min 126.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk -max -157.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -min -126.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock ring_clk -max 172.3 [get_ports {scan_in[8]}]
+set_input_delay -clock ring_clk -min 35.5 [get_ports {scan_in[8]}]
+set_output_delay -clock ring_clk -max 27.8 [get_ports {scan_out[8]}]
+set_output_delay -clock ring_clk -min -35.6 [get_ports {scan_out[8]}]
 
 # Resets
 # rst_n and ring_rst_n enter two-flop synchronisers in their own domains, so they have no clock outside.
