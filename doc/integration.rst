@@ -3,9 +3,9 @@ Pamplonita-INT integration notes
 
 The chip carries 24 copies of ``pamplonita``, one per home cell. Each copy is a flat hard macro of 183.924 x 141.480 um with its own clock trees and power grid. It takes two asynchronous clocks and two resets, faces the force pipelines on the west and the network interface on the east, and is fed from the bumps through its M9 straps. The port and register behaviour is specified in the interface document (Pamplonita-INT interface), and this note covers what the chip level and the neighbouring blocks must provide.
 
-Release 1.3 is a new layout of release 1.2's function, the migration counts ``LEAVE_COUNT`` (0x0E) and ``ARRIVE_COUNT`` (0x0F) included (interface document, Migration counts). The outline and every pin are release 1.2's: the LEF has the same size, pins, directions, layers and pin shapes, and ``make check-views`` compares it with release 1.2's LEF (``views/release_1.2/pamplonita.lef``). A chip floorplan made for release 1.1 or 1.2 therefore takes release 1.3 in place of either with no other change. The SDC and Liberty views differ from release 1.2's, because the placement, the clock tree and the routing inside the block are new.
+Release 1.4 is a new layout of the block with two faults of the function mended and the shift-mode ``scan_out`` budget set to the tester's strobe. A run of N = 0 leaves the velocities as loaded (interface document, Passes), and the ring node keeps a fetched value until its read is repeated, so that every read that the ring master repeats is answered (interface document, Register ring). The outline and every pin are release 1.3's, and so release 1.2's: the LEF is release 1.3's to the byte, and ``make check-views`` compares its pins and outline with release 1.2's LEF (``views/release_1.2/pamplonita.lef``). A chip floorplan made for release 1.1, 1.2 or 1.3 therefore takes release 1.4 in place of any of them with no other change. The SDC and Liberty views differ from release 1.3's, because the placement, the clock tree and the routing inside the block are new.
 
-The layout carries a field of spare cells for a later change in the metal layers alone (see Spare cells). Release 1.3's own figures come from run 26, a ``make signoff NUM_CORES=8`` from a clean checkout of 05724fc: setup +11.7 ps at SS, hold +6.6 ps at FF, the worst port register 25.8 ps from the mean arrival at SS, 6,798.2 um2 of cells, 2.72% of IR drop on VDD and 102.20 mW at TT. The timing ECO of this release swaps the threshold voltage of data cells only, and no clock cell. The tables of the sections Clocks and Timing at the ports, and the insertion delays, are still release 1.1's (run 20), since they were not measured again on release 1.3's layout, and a sentence that names release 1.3 or run 26 gives the new figure.
+The layout carries a field of spare cells for a later change in the metal layers alone (see Spare cells). Release 1.4's own figures come from run 29, a ``make signoff NUM_CORES=8`` from a clean checkout of ec81ed7: setup +13.2 ps at SS, hold +7.5 ps at FF, the worst port register 27.9 ps from the mean arrival at SS, 6,833.8 um2 of cells, 2.70% of IR drop on VDD and 102.27 mW at TT. The timing ECO of this release swaps the threshold voltage of data cells only, and no clock cell. The table of Timing at the ports is release 1.4's (run 29). The tables of the section Clocks and the insertion delays are still release 1.1's (run 20), since they were not measured again on a later layout, and a sentence that names run 29 gives the new figure.
 
 Pins
 ----
@@ -121,7 +121,7 @@ The port budgets count from the mean clock arrival at the block's registers, and
 
 The insertion delays are read by ``make check-physical`` at every register clock pin in the functional mode, the earliest with the early OCV derate and the latest with the late one. In shift mode the ``clk`` tree reads 182.1 to 297.4 ps at SS, 131.7 to 214.6 ps at TT and 103.7 to 172.2 ps at FF, and the ``ring_clk`` figures are the same. The mean arrivals and offsets are from sign-off.
 
-Sign-off holds the port registers of ``clk`` to 47.05 ps from the mean. In run 26 (release 1.3) all 895 are within 25.8 ps at SS, 23.6 ps at TT and 22.6 ps at FF, the worst ``u_migrate_in.flit_data[210]``, with no clock cell swapped after the tree, and the worst register clock pin has 58.6 ps of transition at TT (``u_migrate_in.state_wdata[151]``), against sign-off's 60 ps. In run 20 all 895 were within that at every corner, with the clock gates and the SRAM clock feeds on tap buffers of their own, and the ECO swapped no clock buffer for skew. Its one clock swap, made for hold, is on the leaf of a scan chain's first flop, and it moved the worst offset at SS by 0.004 ps. The worst is ``u_migrate_in.flit_data[34]``, behind ``mig_in_data[34]``, 28.3 ps late at SS. The port timing below counts each register at its actual arrival, so this late capture is already in the migration input figures. The worst clock transition in the same run is 52.7 ps at a register clock pin at TT, against sign-off's 60 ps, and 85.7 ps inside the ``clk`` tree at SS, against the 120 ps of the constraints.
+Sign-off holds the port registers of ``clk`` to 47.05 ps from the mean. In run 29 (release 1.4) all 894 are within 27.9 ps at SS (``u_migrate_out.mig_out_data[3]``), 24.7 ps at TT and 23.3 ps at FF (``u_ingress_fast.packet_slot[5]``), with no clock cell swapped after the tree, and the worst register clock pin has 51.9 ps of transition at TT (``u_sequencer.slow_enable``), against sign-off's 60 ps. In run 20 all 895 were within that at every corner, with the clock gates and the SRAM clock feeds on tap buffers of their own, and the ECO swapped no clock buffer for skew. Its one clock swap, made for hold, is on the leaf of a scan chain's first flop, and it moved the worst offset at SS by 0.004 ps. The worst is ``u_migrate_in.flit_data[34]``, behind ``mig_in_data[34]``, 28.3 ps late at SS. The port timing below counts each register at its actual arrival, so this late capture is already in the migration input figures. The worst clock transition in the same run is 52.7 ps at a register clock pin at TT, against sign-off's 60 ps, and 85.7 ps inside the ``clk`` tree at SS, against the 120 ps of the constraints.
 
 Resets
 ------
@@ -157,7 +157,7 @@ The network interface must wait at least 16 cycles after its own reset ends befo
 Scan
 ----
 
-The block has nine muxed-D scan chains. They are stitched by location after placement and again by clock leaf after the clock tree, where each ``clk`` chain walks the leaves of its strip of the block from the latest clock arrival to the earliest. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The first and last flops of a chain are port registers. Each chain starts on the flop nearest its ``scan_in`` port among those within 10 ps of the mean clock arrival, and ends on the reset flop nearest the mean. The release 1.3 chains are:
+The block has nine muxed-D scan chains. They are stitched by location after placement and again by clock leaf after the clock tree, where each ``clk`` chain walks the leaves of its strip of the block from the latest clock arrival to the earliest. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The first and last flops of a chain are port registers. Each chain starts on the flop nearest its ``scan_in`` port among those within 10 ps of the mean clock arrival, and ends on the reset flop nearest the mean. The release 1.4 chains are:
 
 .. list-table::
    :header-rows: 1
@@ -166,28 +166,24 @@ The block has nine muxed-D scan chains. They are stitched by location after plac
      - Clock
      - Flops
      - ``scan_out`` polarity
-   * - 0, 2, 5, 6
+   * - 0
      - ``clk``
-     - 935 each
+     - 935
      - inverted
-   * - 1
+   * - 1, 2, 3, 5, 6, 7
      - ``clk``
-     - 936
+     - 936 each
      - as shifted in
-   * - 3
+   * - 4
      - ``clk``
-     - 938
-     - as shifted in
-   * - 4, 7
-     - ``clk``
-     - 937 each
+     - 939
      - inverted
    * - 8
      - ``ring_clk``
-     - 85
+     - 95
      - inverted
 
-All 7,544 functional flops and the 29 spare flops are on chains, 7,573 in all. No chain crosses between the clocks or ends on the first stage of a synchroniser. ``scan_en`` is held high while shifting, which also opens the clock gates, and low in functional use. The tester shifts both clocks at 200 MHz from separate sources. ``scan_in`` arrives up to 2.0 ns after an edge, and the tester strobes ``scan_out`` within the first 40% of the period, so ``scan_out`` must be valid 2.0 ns after the edge that launches it. The shift constraints therefore give ``scan_in`` an input delay of 2.0 ns and ``scan_out`` an output delay of 3.0 ns. Each chain ends on a reset flop, so ``scan_out`` is known once reset has been held for one clock. A spare flop's D is tied low, so it shifts like any other flop and holds 0 in functional use. ``make check-scan`` traces the chains on the final netlist and shifts each of them in simulation.
+All 7,556 functional flops and the 29 spare flops are on chains, 7,585 in all. No chain crosses between the clocks or ends on the first stage of a synchroniser. ``scan_en`` is held high while shifting, which also opens the clock gates, and low in functional use. The tester shifts both clocks at 200 MHz from separate sources. ``scan_in`` arrives up to 2.0 ns after an edge, and the tester strobes ``scan_out`` within the first 40% of the period, so ``scan_out`` must be valid 2.0 ns after the edge that launches it. The shift constraints therefore give ``scan_in`` an input delay of 2.0 ns and ``scan_out`` an output delay of 3.0 ns. Each chain ends on a reset flop, so ``scan_out`` is known once reset has been held for one clock. A spare flop's D is tied low, so it shifts like any other flop and holds 0 in functional use. ``make check-scan`` traces the chains on the final netlist and shifts each of them in simulation.
 
 Spare cells
 -----------
@@ -199,7 +195,7 @@ A metal-only change keeps the cells, the clock tree and the pins, so the chip ca
 Timing at the ports
 -------------------
 
-The budgets outside the block are 376 ps for the force and position streams, 518 ps for the migration links and 2.0 ns for the register ring, counted from the mean clock arrival, with a minimum of zero. The table gives the worst slack of the paths between each interface's pins and their registers, taken from sign-off's worst path to each endpoint in the functional mode, with 5% OCV and the block's extracted parasitics. The scan rows are from shift mode.
+The budgets outside the block are 376 ps for the force and position streams, 518 ps for the migration links and 2.0 ns for the register ring, counted from the mean clock arrival, with a minimum of zero. In shift mode ``scan_in`` has 2.0 ns and ``scan_out`` 3.0 ns. The table gives the worst slack of the paths between each interface's pins and their registers in the functional mode, with 5% OCV and the block's extracted parasitics, and the scan rows are from shift mode. It is release 1.4's, written by ``runs/port_timing/port_timing.tcl`` from the timing sessions of run 29's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -212,68 +208,68 @@ The budgets outside the block are 376 ps for the force and position streams, 518
      - Hold at FF (ps)
    * - force streams
      - in
-     - 171.6
-     - 48.0
-     - 354.8
-     - 20.6
+     - 89.7
+     - 46.5
+     - 331.7
+     - 13.1
    * - force streams
      - out
-     - 240.1
-     - 200.3
-     - 377.2
-     - 97.8
+     - 335.4
+     - 152.5
+     - 426.3
+     - 74.7
    * - position stream
      - in
-     - 51.7
-     - 91.0
-     - 244.5
-     - 50.8
+     - 16.5
+     - 88.7
+     - 217.4
+     - 41.0
    * - position stream
      - out
-     - 167.4
-     - 152.8
-     - 352.4
-     - 76.0
+     - 222.5
+     - 151.0
+     - 368.7
+     - 71.9
    * - migration links
      - in
-     - 110.3
-     - 46.9
-     - 257.9
-     - 12.6
+     - 99.8
+     - 54.0
+     - 254.2
+     - 16.4
    * - migration links
      - out
-     - 74.6
-     - 152.7
-     - 238.5
-     - 74.3
+     - 141.9
+     - 131.9
+     - 263.1
+     - 64.7
    * - register ring
      - in
-     - 1309.0
-     - 45.4
-     - 1648.6
-     - 16.0
+     - 1311.8
+     - 53.8
+     - 1649.8
+     - 20.5
    * - register ring
      - out
-     - 1792.8
-     - 130.7
-     - 1880.9
-     - 62.0
+     - 1787.2
+     - 132.7
+     - 1878.7
+     - 63.7
    * - scan (shift mode)
      - in
-     - 2758.0
-     - 26.3
-     - 2856.6
-     - 8.2
+     - 2631.4
+     - 51.5
+     - 2813.1
+     - 24.8
    * - scan (shift mode)
      - out
-     - 2712.2
-     - 163.8
-     - 2833.2
-     - 83.6
+     - 1665.6
+     - 167.9
+     - 1797.8
+     - 84.5
 
-The block's worst setup path is inside it (+14.4 ps at SS, into ``u_acc_slow.stray``), and so is its worst hold (+7.0 ps at FF, a scan step into ``g_one_lane.u_lane0.g_axis[2].u_axis.new_position[31]``). The smallest port margins of release 1.1 are hold at FF at the scan inputs (+8.2 ps from ``scan_in[3]``, in both modes), the migration inputs (+12.6 ps from ``mig_in_data[33]``) and the register ring inputs (+16.0 ps from ``ring_in_valid``).
+The block's worst setup path is inside it (+13.2 ps at SS, into ``u_acc_fast.stray``), and so is its worst hold (+7.5 ps at FF, into ``g_one_lane.u_lane0.g_axis[2].u_axis.velocity_q[9]``). The smallest port margins of release 1.4 are hold at FF at the force stream inputs (+13.1 ps from ``fast_tvalid``), the migration inputs (+16.4 ps from ``mig_in_data[111]``) and the register ring inputs (+20.5 ps from ``ring_in_valid``), and setup at SS at ``pos_tready`` (+16.5 ps). The ``scan_out`` ports meet their 3.0 ns output delay with 1,665.6 ps to spare at SS.
 
-Flat timing at the chip level has read hold inside a block 4 to 6 ps worse than the block alone. The timing ECO therefore mends hold to +6.5 ps at FF where a swap can, and the block keeps that target. A flat run should be read first for hold at FF at the scan, migration and register ring inputs. In release 1.3 the nine ``scan_in`` paths have +20.9 ps or more at FF in both modes (run 26, ``scan_in[3]`` the least), since each chain now starts near its port and the paths are repaired as a class of their own. Where they are worse than that, the integrator should first check the clock at the block's pin. The block was timed with ``clk`` driven by a ``BUFx4_ASAP7_75t_R``, and a slower edge from the chip's tree changes the insertion delay and with it the hold at the port registers. The flat run must also read the block's SPEF. A hold reading more than 6 ps below the block's figure should be traced to the clock or the parasitics before the block is changed.
+Flat timing at the chip level has read hold inside a block 4 to 6 ps worse than the block alone. The timing ECO therefore mends hold to +6.5 ps at FF where a swap can, and the block keeps that target. A flat run should be read first for hold at FF at the scan, migration and register ring inputs. In release 1.4 the nine ``scan_in`` paths have +24.8 ps or more at FF in both modes (run 29, ``scan_in[3]`` the least), since each chain starts near its port and the paths are repaired as a class of their own. Where they are worse than that, the integrator should first check the clock at the block's pin. The block was timed with ``clk`` driven by a ``BUFx4_ASAP7_75t_R``, and a slower edge from the chip's tree changes the insertion delay and with it the hold at the port registers. The flat run must also read the block's SPEF. A hold reading more than 6 ps below the block's figure should be traced to the clock or the parasitics before the block is changed.
 
 Neighbour rules
 ---------------
@@ -287,7 +283,7 @@ Neighbour rules
 Power
 -----
 
-The block draws 102.2 mW at TT on the sustained workload in the functional mode, about 3.9 W/mm2 over its outline. The SRAM macros are modelled only by the kit's abstract LEF and a typical Liberty view, and this figure and the IR drop below are estimates. For the IR-drop analysis each SRAM is counted at the power that its Liberty view gives plus its specified figure (6 mW for a 256x256 state SRAM and 3 mW for a 128x64 register file). That is 88.8 mW for the ten macros, against 36 mW at the specified figures alone, which keeps the result on the safe side.
+The block draws 102.3 mW at TT on the sustained workload in the functional mode (run 29), about 3.9 W/mm2 over its outline. The SRAM macros are modelled only by the kit's abstract LEF and a typical Liberty view, and this figure and the IR drop below are estimates. For the IR-drop analysis each SRAM is counted at the power that its Liberty view gives plus its specified figure (6 mW for a 256x256 state SRAM and 3 mW for a 128x64 register file). That is 88.8 mW for the ten macros, against 36 mW at the specified figures alone, which keeps the result on the safe side.
 
 .. list-table::
    :header-rows: 1
@@ -296,13 +292,13 @@ The block draws 102.2 mW at TT on the sustained workload in the functional mode,
      - Static IR drop
      - Worst point
    * - VDD
-     - 2.79% (19.6 mV)
+     - 2.70% (18.9 mV)
      - ``sram_clock_buffer_12`` at (49.8, 3.0) um
    * - VSS
      - 2.37% (16.6 mV)
      - ``u_acc_fast.acc_even_lo.u_macro`` at (9.3, 123.2) um
 
-The specification allows 3% of drop per rail in all. The analysis feeds the block at its bumps with ideal supplies. The drop in the chip grid and the bumps adds to these figures, and the block leaves 0.21% of the budget on VDD and 0.63% on VSS to the chip level.
+The figures are run 29's. The specification allows 3% of drop per rail in all. The analysis feeds the block at its bumps with ideal supplies. The drop in the chip grid and the bumps adds to these figures, and the block leaves 0.30% of the budget on VDD and 0.63% on VSS to the chip level.
 
 The analysis assumes flip-chip bumps that land on the M9 straps. Each rail has a bump every 50 um in x and y, with the VSS bumps 25 um off the VDD bumps in both directions. The first VDD bump is at (18, 46.55) um from the die's lower-left corner and the first VSS bump at (43, 21.55) um, which gives eight VDD and nine VSS bumps over the block. Each bump is a 16 um pad. Inside the bump array no point is farther than about 35 um from a bump of each rail. At the die edges the farthest points are 52 um from a VDD bump (on the south edge) and 49 um from a VSS bump (on the west edge), and the worst drop of each rail lies near those edges. A bump map that leaves any point of the core farther from its nearest bump of a rail than this one needs the drop analysed again.
 
@@ -342,10 +338,10 @@ The abstract has the clock pins marked as clocks and obstructions over the whole
 
 Each Liberty view is written in a session that loads only its own corner, because a session with both corners gave the fast view the slow clock-to-output. The model is built from the functional SDC without its driving cells. The timer counts an input's driving cell into each arc from that input (35 ps on clock-to-output at SS in run 04), and the chip would count its driver a second time. The case analysis on ``scan_en`` and the exceptions on the reset pins are left out as well, which gives ``scan_en``, ``rst_n`` and ``ring_rst_n`` setup and hold arcs like the other inputs. The handed-off SDC keeps all three. With the clock source latency at zero, the arcs carry the insertion delay of the tree. The model's area is replaced by the outline and the supplies become ``pg_pin`` groups. Each input gets the slew limit of the kit cell pin behind it, and each output the capacitance limit of its driver less the block's wire and pins on the net.
 
-There is one SPEF, because the kit's extraction rules hold one process corner. Sign-off extracts the same wire capacitance (67.1 pF in all) at SS, TT and FF.
+There is one SPEF, because the kit's extraction rules hold one process corner. Sign-off extracts the same wire capacitance at SS, TT and FF (67.4 pF in all in run 29).
 
 The SDC views stand alone. The flow's SDC counts port delays from a register near the mean clock arrival, which only a session with the block's tree can resolve. ``make views`` times the final layout once for each mode and corner, records the arrival of each reference register and checks that the port delays land on it. It then writes each delay as a plain number from the clock edge at the clock pin, the maximum from SS and the minimum from FF, rounded outward to 0.1 ps. A maximum is exact at SS and a minimum at FF, since the tree's arrival differs between the corners. The header names the flow variant, the sha256 checksum of ``pamplonita.v`` that the delays belong to, and the mean arrival and reference register of each clock at SS and at FF.
 
 ``make check-views`` checks that the views are all present and hold no path, date, host or user, that the GDS has one top cell with the outline's extent, that the netlist links, and that each driver with a load has parasitics. It compares the LEF's size, pins, directions, edges and layers with the netlist and the specification's floorplan, and checks the supply pins on M9 alone and the obstructions. For each Liberty view it checks the area, the supply pins, and the direction, capacitance, limit and arcs of each pin. Each SDC must read on the Liberty at both corners without warnings, name the netlist's checksum and hold no reference to the installation.
 
-Run 26 wrote release 1.3's views from its final layout, and ``make check-views`` passed all 51 of its checks on them and found the LEF's pins and outline equal to release 1.2's. Release 1.2's views stay in ``views/release_1.2/``. The figures in the rest of this paragraph are run 20's. The LEF's supply pins are the 30 VDD and 31 VSS straps on M9. The reserved bits 14:9 of ``fast_tdata`` and ``slow_tdata`` are not read by the netlist, so these 12 inputs have no arcs and no slew limit in the Liberty views. With the Liberty views and the flat SDCs, the check recorded a worst functional hold slack of +14.8 ps at FF and -53.0 ps at SS. Hold should be read at FF only, because the minimum delays are exact there and not at SS.
+Run 29 wrote release 1.4's views from its final layout, and ``make check-views`` passed all 51 of its checks on them and found the LEF's pins and outline equal to release 1.2's. Release 1.2's views stay in ``views/release_1.2/``. The figures in the rest of this paragraph are run 20's. The LEF's supply pins are the 30 VDD and 31 VSS straps on M9. The reserved bits 14:9 of ``fast_tdata`` and ``slow_tdata`` are not read by the netlist, so these 12 inputs have no arcs and no slew limit in the Liberty views. With the Liberty views and the flat SDCs, the check recorded a worst functional hold slack of +14.8 ps at FF and -53.0 ps at SS. Hold should be read at FF only, because the minimum delays are exact there and not at SS.

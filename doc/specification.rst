@@ -425,4 +425,4 @@ RTL freeze
 
 The RTL is frozen as it stood for run 05, the first ``make signoff`` from a clean checkout (runs/, run 05). From then on, a change to ``rtl/`` needs a reason from a sign-off report, a review finding or a failing test, and the change and its reason are recorded in runs/. The outline is fixed with it at 183.924 x 141.480 um, and two goals of the sign-off configuration hold it there. The flow, the constraints and the placement inside the outline may still change, and ``make signoff`` rebuilds the block from them.
 
-Release 1.3 took release 1.2's patched sources into ``rtl/``, ``tb/`` and ``model/``, byte for byte as release 1.2's ``make eco-sources`` wrote them, and the reason is recorded in runs/ (runs, run 25). Release 1.4 changes ``sequencer``, ``kick_lane``, ``pamplonita_pkg`` and ``ring_node`` for two faults that failing tests showed, a run of N = 0 that half-kicked every velocity and ring reads that were never answered done, and the reasons are recorded in runs/ (runs, run 27). ``make signoff`` builds release 1.4 alone. Releases 1.0, 1.1, 1.2 and 1.3 are rebuilt from their own commits (ab721a4, 3f2a914, 1c70888 and e133506).
+Release 1.3 took release 1.2's patched sources into ``rtl/``, ``tb/`` and ``model/``, byte for byte as release 1.2's ``make eco-sources`` wrote them, and the reason is recorded in runs/ (runs, run 25). Release 1.4 changes ``sequencer``, ``kick_lane``, ``pamplonita_pkg`` and ``ring_node`` for two faults that failing tests showed, a run of N = 0 that half-kicked every velocity and ring reads that were never answered done, and the reasons are recorded in runs/ (runs, run 27). ``make signoff`` builds release 1.4 alone. Releases 1.0, 1.1, 1.2 and 1.3 are rebuilt from their own commits (ab721a4, 3f2a914, 1c70888 and 05724fc).
