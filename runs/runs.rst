@@ -267,3 +267,30 @@ Each run that decided something, with its record in this folder. Slack is at the
      - 0
      - 6,798
      - 47,492
+   * - 27, make signoff of a70581c, release 1.4's first layout (sign-off figures after the ECO)
+     - GDS; the ECO's hold step crashed and ran again with the fix, the reset check failed on ``scan_out[8]``, and sign-off failed the bench-fed checks on the checkout's release 1.3 bench and ``rebuilt``, passing the rest
+     - +10.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 6,842
+     - 47,903
+   * - 28, make signoff of 7d5f6bd, release 1.4 trial (sign-off figures)
+     - sign-off (failed only ``rebuilt``, on release 1.3's views), scripts pass
+     - +13.2
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,834
+     - 47,852
+   * - 29, clean make signoff of ec81ed7, release 1.4 (sign-off figures)
+     - sign-off (PASS), then the release sign-off
+     - +13.2
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,834
+     - 47,852
